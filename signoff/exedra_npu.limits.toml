@@ -66,3 +66,11 @@ max = 6
 [[goal]]
 figure = "bench_bist_cycles"   # FIGURE bist_cycles: core cycles for a full BIST pass of all 116 macros
 max = 4000
+
+# OUTLINE AT RTL FREEZE
+# Four tiles of 216.00 x 213.84 um, the spine column between them, a channel of
+# 4.344 um between the north and south tiles and the strip for the south-edge
+# pins give a die of 495.072 x 447.120 um.
+[[goal]]
+figure = "die_area_um2"
+max = 221357

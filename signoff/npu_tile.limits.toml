@@ -29,3 +29,10 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0      # active 256x128 SRAM, estimate
 macro_mw.fakeregfile_128x64 = 1.5   # active 128x64 two-port SRAM, estimate
+
+# OUTLINE AT RTL FREEZE
+# The cells after placement, the taps and the 29 macros at 62% utilization give a
+# core of 211.68 x 209.52 um and a tile of 216.00 x 213.84 um.
+[[goal]]
+figure = "die_area_um2"
+max = 46190
