@@ -210,7 +210,10 @@ proc scan_stitch {chain_count max_length scan_in_format scan_out_format scan_ena
       } else {
         set order [concat [lsort -real -index 1 $upper] [lsort -real -decreasing -index 1 $lower]]
       }
-      set flops [lmap entry $order {lindex $entry 0}]
+      set flops [end_on_reset [lmap entry $order {lindex $entry 0}] {}]
+      if {$flops eq ""} {
+        error "scan_stitch: chain $chain of domain $domain has no flop that reset sets"
+      }
       set flops [linsert $flops end-1 {*}$inserted]
       stitch_chain $block $flops [format $scan_in_format $chain] [format $scan_out_format $chain]
       lappend chains [list $chain $domain $flops]
@@ -230,6 +233,90 @@ proc scan_stitch {chain_count max_length scan_in_format scan_out_format scan_ena
   }
   close $out
   return [lmap entry $chains {llength [lindex $entry 2]}]
+}
+
+# CHAIN ENDS
+# The last flop of a chain drives the scan output port in every mode, so it must
+# be one that reset sets: the block then drives a known value on every scan
+# output once reset has been applied. Synthesis names each register after its
+# RTL name and its generic cell, and the generic cells with a reset or set are
+# the synchronous ($_SDFF*) and asynchronous ($_ADFF*, $_DFFSR*) kinds. The
+# four-state reset checks of the final netlists judge the result.
+proc reset_flop {inst} {
+  return [regexp {\$_(SDFF|SDFFE|SDFFCE|ADFF|ADFFE|DFFSR|DFFSRE)_} [$inst getName]]
+}
+
+# Moves the latest flop of the order that reset sets, and that "excluded" does
+# not name, to the end of the chain. Returns the new order, or an empty list
+# when no flop qualifies.
+proc end_on_reset {order excluded} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {[reset_flop $inst] && $inst ni $excluded} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  return {}
+}
+
+# Gives each part of a domain at least one flop that reset sets and that
+# "excluded" does not name: a part without one takes the qualifying flop
+# nearest to its own centre from a part that has two or more. Returns the parts.
+proc share_reset_ends {parts excluded} {
+  set qualifying {}
+  foreach part $parts {
+    lappend qualifying [llength [lmap inst $part {
+      expr {[reset_flop $inst] && $inst ni $excluded ? $inst : [continue]}
+    }]]
+  }
+  for {set needy 0} {$needy < [llength $parts]} {incr needy} {
+    if {[lindex $qualifying $needy] > 0} {
+      continue
+    }
+    set centre [part_centre [lindex $parts $needy]]
+    set best ""
+    for {set donor 0} {$donor < [llength $parts]} {incr donor} {
+      if {[lindex $qualifying $donor] < 2} {
+        continue
+      }
+      foreach inst [lindex $parts $donor] {
+        if {![reset_flop $inst] || $inst in $excluded} {
+          continue
+        }
+        lassign [cell_centre $inst] x y
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $donor $inst]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: no flop that reset sets is left for part $needy"
+    }
+    lassign $best donor inst
+    set members [lindex $parts $donor]
+    set at [lsearch -exact $members $inst]
+    lset parts $donor [lreplace $members $at $at]
+    lset parts $needy [concat [lindex $parts $needy] [list $inst]]
+    lset qualifying $donor [expr {[lindex $qualifying $donor] - 1}]
+    lset qualifying $needy 1
+    puts [format "scan_stitch: part %d takes %s from part %d, %.0f um from its centre" \
+      $needy [$inst getName] $donor $best_distance]
+  }
+  return $parts
+}
+
+proc part_centre {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [cell_centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {max(1, [llength $insts])}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 proc cell_centre {inst} {

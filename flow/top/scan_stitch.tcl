@@ -121,6 +121,17 @@ proc first_stage {inst} {
 # stands inside a chain.
 set early_flops [lmap pair [root_clock_gates core_clk] {lindex $pair 1}]
 
+# Synchronizer first stages and the early enable flops never end a chain, and
+# every chain ends on a flop that reset sets (see end_on_reset).
+set no_end {}
+foreach clock $domains {
+  foreach inst [dict get $flops $clock] {
+    if {[first_stage $inst] || $inst in $early_flops} {
+      lappend no_end $inst
+    }
+  }
+}
+
 set chains {}
 foreach clock $domains {
   set share [dict get $shares $clock]
@@ -131,21 +142,22 @@ foreach clock $domains {
   }
   set sorted [lmap item [lsort -real -index 1 $keyed] { lindex $item 0 }]
   set count [llength $sorted]
+  set parts {}
   for {set part 0} {$part < $share} {incr part} {
     set from [expr {$part * $count / $share}]
     set to [expr {($part + 1) * $count / $share - 1}]
-    set order [order_wedge [lrange $sorted $from $to]]
+    lappend parts [lrange $sorted $from $to]
+  }
+  set parts [share_reset_ends $parts $no_end]
+  foreach members $parts {
+    set order [order_wedge $members]
     if {[lindex $order 0] in $early_flops} {
       set order [concat [lrange $order 1 1] [lrange $order 0 0] [lrange $order 2 end]]
     }
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && ([first_stage [lindex $order $last]] || [lindex $order $last] in $early_flops)} {
-      incr last -1
+    set order [end_on_reset $order $no_end]
+    if {$order eq ""} {
+      error "scan_stitch: a $clock chain has no flop that reset sets and may end it"
     }
-    if {$last < 0} {
-      error "scan_stitch: every flop of a $clock chain is the first stage of a synchronizer"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     lappend chains [list $clock $order]
   }
 }
