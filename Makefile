@@ -113,7 +113,9 @@ model-tests:
 # SIGN-OFF
 # Partial runs write beside the whole run's folder, so that the top still finds
 # the tile's last whole run.
-SIGNOFF := signoff run -j $(THREADS)
+# SIGNOFF_ARGS takes --record or --release; make signoff records both levels.
+SIGNOFF_ARGS ?=
+SIGNOFF := signoff run -j $(THREADS) $(SIGNOFF_ARGS)
 
 # A whole run judges the last layout that the flow has written.
 signoff-tile: views
@@ -260,12 +262,13 @@ SIGNOFF_STEPS := flow-tile flow-top signoff-tile signoff-top checks-layout \
   scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-bad \
   check-macro-capture check-macro-capture-bad idle-power flat-timing targets
 SIGNOFF_TALLY := build/signoff_steps.txt
+SIGNOFF_RUN_ARGS ?= --record
 
 signoff:
 	@rm -f $(SIGNOFF_TALLY); mkdir -p build; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"; then result=passed; else result=FAILED; fi; \
 	  echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_TALLY); \
 	done; \
 	echo "signoff: $$(grep -c '^passed' $(SIGNOFF_TALLY)) of $(words $(SIGNOFF_STEPS)) steps passed"; \
