@@ -169,17 +169,31 @@ checks-layout: $(TILE_CHECKS) $(TOP_CHECKS)
 
 # TEST LOGIC AT THE MACROS
 # No cell but buffers may stand between an SRAM's read data and the D pin of
-# its capture flop. The bad case must fail, to show that the check can.
+# its capture flop. Synthesis reads each netlist into JSON for the check. The
+# bad case must fail on its multiplexer, to show that the check can.
+CAPTURE_DIR ?= build/macro_capture
 CAPTURE_LIBS := $(SLOW_LIBS) $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(SRAM_VIEWS)
-capture_check = $(PYTHON) scripts/check_macro_capture.py --top $(1) $(addprefix --lib ,$(CAPTURE_LIBS)) $(2)
+
+# $(1) top, $(2) netlist, $(3) name of the run, which names its files
+capture_read = $(call netlist_json,$(1),$(2),$(CAPTURE_LIBS),$(CAPTURE_DIR)/$(3).json) > $(CAPTURE_DIR)/$(3).log 2>&1 \
+  || { tail -20 $(CAPTURE_DIR)/$(3).log; echo "synthesis could not read $(2)"; exit 1; }
+
+# $(1) top, $(2) name of the run
+capture_check = $(PYTHON) scripts/check_macro_capture.py --top $(1) $(CAPTURE_DIR)/$(2).json
 
 check-macro-capture: $(SRAM_VIEWS)
-	$(call capture_check,npu_tile,$(TILE_LAST_NETLIST))
+	mkdir -p $(CAPTURE_DIR)
+	$(call capture_read,npu_tile,$(TILE_LAST_NETLIST),npu_tile)
+	$(call capture_check,npu_tile,npu_tile)
 
 check-macro-capture-bad: $(SRAM_VIEWS)
-	$(call capture_check,macro_capture_case,tests/cases/macro_capture_good.v)
-	! $(call capture_check,macro_capture_case,tests/cases/macro_capture_bad.v)
-	@echo "check-macro-capture-bad: the bad case failed, as it must"
+	mkdir -p $(CAPTURE_DIR)
+	$(call capture_read,macro_capture_case,tests/cases/macro_capture_good.v,good)
+	$(call capture_check,macro_capture_case,good)
+	$(call capture_read,macro_capture_case,tests/cases/macro_capture_bad.v,bad)
+	! $(call capture_check,macro_capture_case,bad) | tee $(CAPTURE_DIR)/bad.txt
+	grep -q "^u_ram/rdata_out\[0\] -> u_mux " $(CAPTURE_DIR)/bad.txt
+	@echo "check-macro-capture-bad: the bad case failed on its multiplexer, as it must"
 
 # CI
 # A step is skipped only where the flow has not reached it yet, and says so.
@@ -275,7 +289,8 @@ signoff:
 	! grep -q '^FAILED' $(SIGNOFF_TALLY)
 
 clean:
-	rm -rf build/npu_tile/synth build/exedra_npu/synth build/npu_tile/equiv build/exedra_npu/equiv build/bench build/views
+	rm -rf build/npu_tile/synth build/exedra_npu/synth build/npu_tile/equiv build/exedra_npu/equiv build/bench build/views \
+	  $(CAPTURE_DIR)
 
 # README PICTURE
 # A small picture of the routed tile, committed as doc/images/tile.png.

@@ -1,8 +1,8 @@
 # TOP LEVEL LAYOUT
-# Included by the root Makefile, so paths count from the project's root. PNR
-# and OPENROAD come from the tools' include and the tile's stage file; the
-# defaults below serve when this file is used alone.
-PNR ?= openroad -no_init -exit
+# Included by the root Makefile, so paths count from the project's root. The
+# router (PNR) comes from the tools' include alone. OPENROAD, which draws the
+# pictures, comes from the tile's stage file, and it and the paths below have
+# defaults for use without it.
 OPENROAD ?= openroad -no_init -exit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_DIR ?= build/views

@@ -4,9 +4,7 @@
 import argparse
 import json
 import re
-import subprocess
 import sys
-import tempfile
 from pathlib import Path
 
 MACRO_TYPES = ("fakeram_256x128", "fakeregfile_128x64")
@@ -14,28 +12,36 @@ BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp67)_ASAP7_75t_[RLS]L?$")
 FLOP = re.compile(r"^(DFFHQN|DFFHQ|SDFH|SDFL|DFFLQN|DFFLQ)\w*_ASAP7_75t_[RLS]L?$")
 
 
-def read_netlist(netlists, libraries, top):
-    with tempfile.TemporaryDirectory() as folder:
-        json_path = Path(folder) / "netlist.json"
-        commands = [f"read_liberty -lib {lib}" for lib in libraries]
-        commands += [f"read_verilog {path}" for path in netlists]
-        commands += [f"hierarchy -top {top}", "flatten", f"write_json {json_path}"]
-        result = subprocess.run(["yosys", "-q", "-p", "; ".join(commands)],
-                                capture_output=True, text=True)
-        if result.returncode != 0:
-            sys.exit(f"FAIL: Yosys could not read the netlist\n{result.stderr[-2000:]}")
-        return json.loads(json_path.read_text())["modules"][top]
+# NETLIST
+# Fill, tap and decap cells have neither connections nor pin directions. Any
+# other cell without directions, or a module of the design below the top,
+# stops the check, because its loads could not be traced.
+def read_netlist(path, top):
+    try:
+        modules = json.loads(Path(path).read_text())["modules"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"FAIL: can't read {path}: {error}")
+    if top not in modules:
+        sys.exit(f"FAIL: {path} has no module {top}")
+    inner = sorted(name for name, module in modules.items()
+                   if name != top and "blackbox" not in module.get("attributes", {}))
+    if inner:
+        sys.exit(f"FAIL: the check reads flat netlists, and {path} holds the modules {', '.join(inner[:5])}")
+    cells = modules[top]["cells"]
+    unknown = sorted({cell["type"] for cell in cells.values()
+                      if cell["connections"] and not cell.get("port_directions")})
+    if unknown:
+        sys.exit(f"FAIL: the pin directions of {', '.join(unknown[:5])} are not known")
+    return cells
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--lib", action="append", default=[], help="Liberty file (plain text)")
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("netlist", help="the netlist as JSON, written by synthesis")
     args = parser.parse_args()
 
-    module = read_netlist(args.netlists, args.lib, args.top)
-    cells = module["cells"]
+    cells = read_netlist(args.netlist, args.top)
 
     # NET LOADS
     loads = {}

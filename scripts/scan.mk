@@ -17,12 +17,12 @@ scan-list:
 scan-shift-tile:
 	mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_shift.py --level tile --tile-netlist $(SCAN_TILE_NETLIST) --tile-chains $(SCAN_TILE_CHAINS) \
-	  --platform-dir $(PLATFORM_DIR) --threads $(THREADS) --work $(SCAN_DIR)/tile $(SCAN_SHIFT_ARGS) \
+	  --platform-dir $(PLATFORM_DIR) --simulator "$(SIM_RUN)" --work $(SCAN_DIR)/tile $(SCAN_SHIFT_ARGS) \
 	  | tee $(SCAN_DIR)/scan_shift_tile.log
 
 scan-shift-top:
 	mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_shift.py --level top --tile-netlist $(SCAN_TILE_NETLIST) --tile-chains $(SCAN_TILE_CHAINS) \
 	  --top-netlist $(SCAN_TOP_NETLIST) --top-chains $(SCAN_TOP_CHAINS) \
-	  --platform-dir $(PLATFORM_DIR) --threads $(THREADS) --work $(SCAN_DIR)/top $(SCAN_SHIFT_ARGS) \
+	  --platform-dir $(PLATFORM_DIR) --simulator "$(SIM_RUN)" --work $(SCAN_DIR)/top $(SCAN_SHIFT_ARGS) \
 	  | tee $(SCAN_DIR)/scan_shift_top.log

@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -17,8 +18,7 @@ KIT_MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_
 THRESHOLD_SUFFIXES = ["_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"]
 PROJECT_MODELS = ["models/fakeram_256x128.v", "models/fakeregfile_128x64.v", "models/asap7_cells.v"]
 SHIFT_HALF_PERIOD_NS = 5
-BUILD_TIMEOUT_S = 3600
-RUN_TIMEOUT_S = 1800
+SIMULATION_TIMEOUT_S = 3600
 
 
 class ShiftError(Exception):
@@ -126,75 +126,72 @@ def write_dut_instance(path, module, width, clocks):
     Path(path).write_text(f"  {module.name} dut (\n" + ",\n".join(lines) + "\n  );\n")
 
 
-def build(work, files, width, cycles, threads):
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-PINMISSING", "--x-assign", "unique", "--x-initial", "unique",
-               "-j", str(threads), "--output-split", "20000", "--output-split-cfuncs", "2000",
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1",
-               "--top-module", "scan_shift_bench", f"-GWIDTH={width}", f"-GCYCLES={cycles}",
-               f"-GHALF_PERIOD_NS={SHIFT_HALF_PERIOD_NS}", f"+incdir+{work}", "-Mdir", str(work / "obj"),
+def simulate(simulator, work, files, width, cycles):
+    options = ["--top-module scan_shift_bench", f"-GWIDTH={width}", f"-GCYCLES={cycles}",
+               f"-GHALF_PERIOD_NS={SHIFT_HALF_PERIOD_NS}", f"+incdir+{work}",
                *map(str, files), str(HARNESS_DIR / "scan_shift_bench.sv")]
+    (work / "sources.f").write_text("\n".join(options) + "\n")
+    command = [*shlex.split(simulator), "-f", str(work / "sources.f"),
+               f"+stimulus={work / 'stimulus.mem'}", f"+response={work / 'response.txt'}"]
+    (work / "response.txt").unlink(missing_ok=True)
     started = time.time()
-    with open(work / "build.log", "w") as log:
+    with open(work / "simulation.log", "w") as log:
         try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_TIMEOUT_S)
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=SIMULATION_TIMEOUT_S)
         except subprocess.TimeoutExpired:
-            raise ShiftError(f"the build ran past {BUILD_TIMEOUT_S} s")
+            raise ShiftError(f"the simulation ran past {SIMULATION_TIMEOUT_S} s")
     if result.returncode != 0:
-        tail = (work / "build.log").read_text().splitlines()[-20:]
-        raise ShiftError("the build failed:\n" + "\n".join(tail))
-    return time.time() - started
-
-
-def run(work, seed):
-    command = [str(work / "obj" / "Vscan_shift_bench"), f"+stimulus={work / 'stimulus.mem'}",
-               f"+response={work / 'response.txt'}", "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
-    started = time.time()
-    with open(work / "run.log", "w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            raise ShiftError(f"the simulation ran past {RUN_TIMEOUT_S} s")
-    if result.returncode != 0:
-        raise ShiftError(f"the simulation exited with {result.returncode} (see {work / 'run.log'})")
+        tail = (work / "simulation.log").read_text().splitlines()[-20:]
+        raise ShiftError(f"the simulation exited with {result.returncode}:\n" + "\n".join(tail))
     return time.time() - started
 
 
 # CHECK
 # Bit t of a chain's response must be bit t - LENGTH of its stimulus, or its
-# complement, for every t from LENGTH on. A failing chain also reports the
-# delay that fits its response best, which tells a short chain from a cut one.
+# complement, for every t from LENGTH on. Every flop starts unknown, so the
+# first LENGTH bits are unknown and are not compared, and an unknown bit from
+# LENGTH on is wrong. A failing chain also reports the delay that fits its
+# response best, which tells a short chain from a cut one.
 def as_integers(lines, width):
-    columns = [0] * width
+    values = [0] * width
+    unknown = [0] * width
     for cycle, line in enumerate(lines):
-        if len(line) != width or set(line) - {"0", "1"}:
-            raise ShiftError(f"response line {cycle} is '{line}', not {width} bits of 0 and 1")
+        if len(line) != width or set(line) - {"0", "1", "x", "z"}:
+            raise ShiftError(f"response line {cycle} is '{line}', not {width} bits of 0, 1, x and z")
         for index in range(width):
-            if line[width - 1 - index] == "1":
-                columns[index] |= 1 << cycle
-    return columns
+            bit = line[width - 1 - index]
+            if bit == "1":
+                values[index] |= 1 << cycle
+            elif bit != "0":
+                unknown[index] |= 1 << cycle
+    return values, unknown
 
 
-def mismatches(stimulus, response, delay, cycles):
+def mismatches(stimulus, response, unknown, delay, cycles):
     compared = cycles - delay
     mask = (1 << compared) - 1
     difference = ((response >> delay) ^ stimulus) & mask
-    return difference.bit_count(), compared
+    unknown_bits = (unknown >> delay) & mask
+    plain = (difference | unknown_bits).bit_count()
+    inverted = ((~difference & mask) | unknown_bits).bit_count()
+    return plain, inverted, unknown_bits.bit_count(), compared
 
 
-def check(chains, stimulus, response, cycles, margin):
+def check(chains, stimulus, response, unknown, cycles, margin):
     failed = 0
     for index, (length, clock) in sorted(chains.items()):
-        wrong, compared = mismatches(stimulus[index], response[index], length, cycles)
-        if wrong == 0:
+        plain, inverted, unknown_count, compared = mismatches(stimulus[index], response[index], unknown[index],
+                                                              length, cycles)
+        if plain == 0:
             verdict = f"pass  {compared} bits, not inverted"
-        elif wrong == compared:
+        elif inverted == 0:
             verdict = f"pass  {compared} bits, inverted"
         else:
             failed += 1
             fits = [delay for delay in range(cycles - margin)
-                    if mismatches(stimulus[index], response[index], delay, cycles)[0] in (0, cycles - delay)]
-            verdict = (f"FAIL  {min(wrong, compared - wrong)} of {compared} bits wrong at delay {length}; "
+                    if 0 in mismatches(stimulus[index], response[index], unknown[index], delay, cycles)[:2]]
+            verdict = (f"FAIL  {min(plain, inverted)} of {compared} bits wrong at delay {length}"
+                       + (f", {unknown_count} of them unknown" if unknown_count else "") + "; "
                        + (f"the response fits delay {fits[0]}" if fits else "no delay fits the response"))
         print(f"chain {index:2d} scan_in[{index}] -> scan_out[{index}] {clock:8s} {length:4d} flops  {verdict}")
     return failed
@@ -210,7 +207,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder for this run")
     parser.add_argument("--margin", type=int, default=64, help="pattern bits beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs an option file (-f)")
     parser.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--break-chain", type=int, help="simulate a copy of the netlist with this chain broken")
     parser.add_argument("--break-position", type=int, help="flop whose SI is rewired (default: mid-chain)")
@@ -232,8 +229,8 @@ def main():
 def shift(args):
     if args.level == "top" and not (args.top_netlist and args.top_chains):
         raise ShiftError("the top level needs --top-netlist and --top-chains")
-    if shutil.which("verilator") is None:
-        raise ShiftError("verilator is not on PATH")
+    if not shlex.split(args.simulator) or shutil.which(shlex.split(args.simulator)[0]) is None:
+        raise ShiftError(f"the simulator '{args.simulator}' is not on PATH")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -283,16 +280,14 @@ def shift(args):
     if args.level == "top":
         files.append(top_netlist)
     print(f"scan_shift: {dut_name} from {dut_netlist}, {width} chains, {cycles} shift cycles, seed {args.seed}")
-    build_seconds = build(work, files, width, cycles, args.threads)
-    print(f"scan_shift: build took {build_seconds:.0f} s")
-    run_seconds = run(work, args.seed)
-    print(f"scan_shift: simulation took {run_seconds:.1f} s")
+    seconds = simulate(args.simulator, work, files, width, cycles)
+    print(f"scan_shift: simulation took {seconds:.0f} s")
 
     lines = (work / "response.txt").read_text().split()
     if len(lines) != cycles:
         raise ShiftError(f"the response has {len(lines)} lines, not {cycles}")
-    response = as_integers(lines, width)
-    failed = check(chains, stimulus, response, cycles, args.margin)
+    response, unknown = as_integers(lines, width)
+    failed = check(chains, stimulus, response, unknown, cycles, args.margin)
     print(f"scan_shift: {width - failed} of {width} chains shift correctly")
     return failed
 

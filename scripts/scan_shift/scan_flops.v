@@ -1,4 +1,4 @@
-// Two-state models of the kit's scan flops, for simulation in Verilator.
+// Models of the kit's scan flops without its primitive tables, for the scan shift simulation.
 `define SCAN_FLOP(NAME, EDGE) \
 module NAME (QN, D, SE, SI, CLK); \
   output reg QN; \
