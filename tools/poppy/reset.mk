@@ -1,7 +1,7 @@
 # FOUR-STATE RESET CHECKS
-# Every register and memory starts unknown, and no control output may stay unknown once a
-# reset has been applied. A run passes only when the simulator exits 0 and its log ends in
-# the bench's pass line.
+# Every register and memory starts unknown. No control output of the RTL, and no output port
+# of either level's final netlist, may stay unknown once a reset has been applied. A run
+# passes only when the simulator exits 0 and its log ends in the bench's pass line.
 SIM ?= poppy
 RESET_X_DIR := build/reset_x
 RESET_X_SECONDS := 300
@@ -9,11 +9,12 @@ RESET_X_CASES := both core_alone hclk_alone
 RESET_X_MACROS := models/fakeram_256x128.v models/fakeregfile_128x64.v
 RESET_X_MODELS := $(RESET_X_MACROS) models/asap7_cells.v
 RESET_X_TILE_NETLIST := build/npu_tile/final/npu_tile.v
+RESET_X_TOP_NETLIST := build/exedra_npu/final/exedra_npu.v
 RESET_X_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_X_CELL_FILES := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 \
                       asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty
 
-.PHONY: reset-x reset-x-tile reset-x-bad
+.PHONY: reset-x reset-x-tile reset-x-top-netlist reset-x-bad
 
 # $(1) log, $(2) pass line, then the simulator's words
 define reset_x_run
@@ -52,14 +53,32 @@ $(RESET_X_DIR)/cells/lvt.f:
 	done
 	printf '%s\n' $(foreach file,$(RESET_X_CELL_FILES),$(@D)/$(file)_lvt.v) > $@
 
-$(RESET_X_DIR)/tile.f: $(RESET_X_DIR)/cells/lvt.f tools/poppy/tile_reset_x_tb.sv
-	printf '%s\n' $(foreach file,$(RESET_X_CELL_FILES),$(RESET_X_CELLS)/$(file).v) > $@
-	cat $< >> $@
-	printf '%s\n' $(RESET_X_MACROS) $(RESET_X_TILE_NETLIST) tools/poppy/tile_reset_x_tb.sv >> $@
+# The file lists are written on every run, so that a netlist named on the command line is
+# the one simulated.
+RESET_X_NETLIST_MODELS = $(foreach file,$(RESET_X_CELL_FILES),$(RESET_X_CELLS)/$(file).v) \
+  $(foreach file,$(RESET_X_CELL_FILES),$(RESET_X_DIR)/cells/$(file)_lvt.v) $(RESET_X_MACROS)
 
-reset-x-tile: $(RESET_X_DIR)/tile.f
+reset-x-tile: $(RESET_X_DIR)/cells/lvt.f tools/poppy/tile_reset_x_tb.sv
 	@test -f $(RESET_X_TILE_NETLIST) || { echo "reset-x-tile: no $(RESET_X_TILE_NETLIST)"; exit 1; }
-	$(call reset_x_run,$(RESET_X_DIR)/tile.log,TILE RESET X PASS,-nospecify --threads $(THREADS) -f $< --top tile_reset_x_tb --seed 1)
+	printf '%s\n' $(RESET_X_NETLIST_MODELS) $(RESET_X_TILE_NETLIST) tools/poppy/tile_reset_x_tb.sv \
+	  > $(RESET_X_DIR)/tile.f
+	$(call reset_x_run,$(RESET_X_DIR)/tile.log,TILE RESET X PASS,-nospecify --threads $(THREADS) -f $(RESET_X_DIR)/tile.f --top tile_reset_x_tb --seed 1)
+
+# TOP NETLIST
+# The top's final netlist, with the tile's in all four tile instances, runs the RTL bench's
+# cases with every output port checked.
+reset-x-top-netlist: $(RESET_X_DIR)/cells/lvt.f tools/poppy/reset_x_tb.sv
+	@for netlist in $(RESET_X_TILE_NETLIST) $(RESET_X_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "reset-x-top-netlist: no $$netlist"; exit 1; }; \
+	done
+	printf '%s\n' $(RESET_X_NETLIST_MODELS) $(RESET_X_TILE_NETLIST) $(RESET_X_TOP_NETLIST) \
+	  tools/poppy/reset_x_tb.sv > $(RESET_X_DIR)/top_netlist.f
+	failed=0; \
+	for name in $(RESET_X_CASES); do \
+	  ( $(call reset_x_run,$(RESET_X_DIR)/top_netlist_$$name.log,RESET X PASS,-nospecify --threads $(THREADS) \
+	    -f $(RESET_X_DIR)/top_netlist.f --top reset_x_tb --seed 1 +case=$$name +all_outputs) ) || failed=1; \
+	done; \
+	exit $$failed
 
 # BAD INPUT
 # A copy of the ISP input buffer whose entry count has no reset. The count then feeds an

@@ -1,11 +1,13 @@
-// Four-state reset testbench of exedra_npu: no control output is unknown once a reset has been applied.
+// Four-state reset testbench of exedra_npu: no output is unknown once a reset has been applied.
 `timescale 1ns/1ps
 
-// Checked, in the clock domain that drives them:
-//   core_clk  ev_in_ready, ev_out_valid, scan_out[71:0]
-//   hclk      ahb_hreadyout, ahb_hresp
-// Left out as data, valid only with their qualifier:
-//   ev_out_data (ev_out_valid), ahb_hrdata (an OKAY read with ahb_hreadyout high)
+// Checked bit by bit, in the clock domain that drives them:
+//   core_clk  ev_in_ready, ev_out_valid, scan_out[70:0], ev_out_data with +all_outputs
+//   hclk      ahb_hreadyout, ahb_hresp, scan_out[71], ahb_hrdata with +all_outputs
+// The data ports are checked only on request. The head register behind ev_out_data has no
+// reset and is valid only with ev_out_valid, and ahb_hrdata takes an unknown word from a read
+// refused while the core domain is in reset. The same bench runs on the RTL and on the final
+// netlist, whose ports are the same.
 // The cases (+case=NAME) all start from unknown registers and memories:
 //   both        both resets released together
 //   core_alone  hresetn released first, core_rst_n later, then core_rst_n again alone
@@ -66,23 +68,46 @@ module reset_x_tb;
   end
 
   // CHECKS
-  // Each output gets one error, at its first unknown sample, and a count at the end.
+  // Each output bit gets one error, at its first unknown sample. The end gives a count for
+  // each one-bit port and the unknown bits of each bus.
   bit core_checking;
   bit hclk_checking;
   int core_checks;
   int hclk_checks;
   int failures;
   int unknown_samples [string];
+  string unknown_bits [string];   // bus port to the list of its unknown bits
+  bit all_outputs;
+
+  initial all_outputs = $test$plusargs("all_outputs");
+
+  function automatic void note_unknown(string port, int index);
+    string name;
+    name = index < 0 ? port : $sformatf("%s[%0d]", port, index);
+    if (!unknown_samples.exists(name)) begin
+      failures++;
+      $error("%s unknown at %0.3f ns", name, $realtime);
+      if (index >= 0) begin
+        if (!unknown_bits.exists(port))
+          unknown_bits[port] = "";
+        unknown_bits[port] = $sformatf("%s %0d", unknown_bits[port], index);
+      end
+    end
+    unknown_samples[name]++;
+  endfunction
+
+  function automatic void sample_bit(string port, int index, logic value);
+    assert (!$isunknown(value))
+    else note_unknown(port, index);
+  endfunction
 
   function automatic void sample(string name, logic value);
-    assert (!$isunknown(value))
-    else begin
-      if (!unknown_samples.exists(name)) begin
-        failures++;
-        $error("%s unknown at %0.3f ns", name, $realtime);
-      end
-      unknown_samples[name]++;
-    end
+    sample_bit(name, -1, value);
+  endfunction
+
+  function automatic void sample_bus(string port, logic [71:0] value, int width);
+    for (int index = 0; index < width; index++)
+      sample_bit(port, index, value[index]);
   endfunction
 
   always @(negedge core_clk) begin
@@ -90,7 +115,9 @@ module reset_x_tb;
       core_checks++;
       sample("ev_in_ready", ev_in_ready);
       sample("ev_out_valid", ev_out_valid);
-      sample("scan_out", ^scan_out);
+      sample_bus("scan_out", scan_out, 71);
+      if (all_outputs)
+        sample_bus("ev_out_data", ev_out_data, 32);
     end
   end
 
@@ -99,6 +126,9 @@ module reset_x_tb;
       hclk_checks++;
       sample("ahb_hreadyout", ahb_hreadyout);
       sample("ahb_hresp", ahb_hresp);
+      sample_bit("scan_out", 71, scan_out[71]);
+      if (all_outputs)
+        sample_bus("ahb_hrdata", ahb_hrdata, 32);
     end
   end
 
@@ -231,13 +261,17 @@ module reset_x_tb;
     endcase
 
     foreach (unknown_samples[name])
-      $display("%s unknown in %0d samples", name, unknown_samples[name]);
+      if (name[name.len() - 1] != "]")
+        $display("%s unknown in %0d samples", name, unknown_samples[name]);
+    foreach (unknown_bits[port])
+      $display("%s bits unknown:%s", port, unknown_bits[port]);
     if (core_checks == 0 || hclk_checks == 0) begin
       failures++;
       $error("no checks were made");
     end
     if (failures == 0)
-      $display("RESET X PASS %s: %0d core_clk and %0d hclk samples known", test_case, core_checks, hclk_checks);
+      $display("RESET X PASS %s: %0d core_clk and %0d hclk samples of %s known", test_case, core_checks,
+               hclk_checks, all_outputs ? "every output" : "the control outputs");
     $finish;
   end
 

@@ -1,13 +1,8 @@
-// Four-state reset testbench of the final npu_tile netlist: no control output is unknown after rst_n.
+// Four-state reset testbench of the final npu_tile netlist: no output is unknown after rst_n.
 `timescale 1ns/1ps
 
-// Checked every core_clk cycle from the end of the reset hold on:
-//   lin_credit, lout_valid, cfg_ack, cfg_err, tile_idle, bist_done, bist_fail
-// Left out as data, valid only with their qualifier:
-//   lout_data (lout_valid), cfg_rdata (cfg_ack), which is checked in the read of STATUS
-//   scan_out[15:0] (test_mode and scan_en), only printed: seven chains end on data flops
-//   with no reset, so those pins stay unknown in functional operation
-// The test pins (bist_mode, test_mode, scan_en) stay at 0.
+// Every output port is checked, bit by bit, on every core_clk cycle from the end of the
+// reset hold on. The test pins (bist_mode, test_mode, scan_en) stay at 0.
 module tile_reset_x_tb;
 
   localparam real CORE_PERIOD = 0.678;
@@ -50,35 +45,55 @@ module tile_reset_x_tb;
   end
 
   // CHECKS
-  // Each output gets one error, at its first unknown cycle, and a count at the end.
-  bit          checking;
-  int          checks;
-  int          failures;
-  int          unknown_cycles [string];
-  logic [15:0] scan_unknown;                     // chains whose output was ever unknown
+  // Each output bit gets one error, at its first unknown cycle. The end gives a count for
+  // each one-bit port and the unknown bits of each bus.
+  bit checking;
+  int checks;
+  int failures;
+  int unknown_cycles [string];
+  string unknown_bits [string];   // bus port to the list of its unknown bits
+
+  function automatic void note_unknown(string port, int index);
+    string name;
+    name = index < 0 ? port : $sformatf("%s[%0d]", port, index);
+    if (!unknown_cycles.exists(name)) begin
+      failures++;
+      $error("%s unknown at cycle %0d after rst_n rose", name, checks);
+      if (index >= 0) begin
+        if (!unknown_bits.exists(port))
+          unknown_bits[port] = "";
+        unknown_bits[port] = $sformatf("%s %0d", unknown_bits[port], index);
+      end
+    end
+    unknown_cycles[name]++;
+  endfunction
+
+  function automatic void sample_bit(string port, int index, logic value);
+    assert (!$isunknown(value))
+    else note_unknown(port, index);
+  endfunction
 
   function automatic void sample(string name, logic value);
-    assert (!$isunknown(value))
-    else begin
-      if (!unknown_cycles.exists(name)) begin
-        failures++;
-        $error("%s unknown at cycle %0d after rst_n rose", name, checks);
-      end
-      unknown_cycles[name]++;
-    end
+    sample_bit(name, -1, value);
+  endfunction
+
+  function automatic void sample_bus(string port, logic [31:0] value, int width);
+    for (int index = 0; index < width; index++)
+      sample_bit(port, index, value[index]);
   endfunction
 
   always @(negedge core_clk) begin
     if (checking) begin
       sample("lin_credit", lin_credit);
       sample("lout_valid", lout_valid);
+      sample_bus("lout_data", lout_data, 32);
       sample("cfg_ack", cfg_ack);
       sample("cfg_err", cfg_err);
+      sample_bus("cfg_rdata", cfg_rdata, 32);
       sample("tile_idle", tile_idle);
       sample("bist_done", bist_done);
       sample("bist_fail", bist_fail);
-      for (int chain = 0; chain < 16; chain++)
-        scan_unknown[chain] |= $isunknown(scan_out[chain]);
+      sample_bus("scan_out", scan_out, 16);
       checks++;
     end
   end
@@ -128,7 +143,6 @@ module tile_reset_x_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    scan_unknown = '0;
 
     cycles(RESET_CYCLES);
     rst_n = 1'b1;
@@ -139,9 +153,10 @@ module tile_reset_x_tb;
     cycles(SETTLE_CYCLES / 2);
 
     foreach (unknown_cycles[name])
-      $display("%s unknown in %0d of %0d cycles", name, unknown_cycles[name], checks);
-    if (scan_unknown != '0)
-      $display("scan_out bits ever unknown: %b", scan_unknown);
+      if (name[name.len() - 1] != "]")
+        $display("%s unknown in %0d of %0d cycles", name, unknown_cycles[name], checks);
+    foreach (unknown_bits[port])
+      $display("%s bits unknown:%s", port, unknown_bits[port]);
     if (checks == 0) begin
       failures++;
       $error("no checks were made");
