@@ -3,6 +3,7 @@ SYNTH := gatesyn
 SIM := poppy
 EQUIV := eqcheck
 export PNR := laypnr -threads $(THREADS) -no_splash -exit
+export TILE_ROUTER_SETTINGS := tools/router_tile.tcl
 
 # SYNTHESIS
 # Synthesis runs on the slow corner with the run-time SRAM views. The top reads
