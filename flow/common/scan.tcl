@@ -124,7 +124,7 @@ proc clock_domain {iterm} {
 # the first it would capture a scan input port, about 300 ps before the mean
 # clock arrival, which fails the sign-off limit on port registers. One before
 # the end it launches into a single leaf-clocked SI, which hold repair delays.
-proc scan_stitch {chain_count max_length scan_in_format scan_out_format scan_enable_port chain_file {early {}}} {
+proc scan_stitch {chain_count max_length scan_in_format scan_out_format scan_enable_port chain_file {early {}} {end_window 1.0}} {
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
@@ -210,7 +210,7 @@ proc scan_stitch {chain_count max_length scan_in_format scan_out_format scan_ena
       } else {
         set order [concat [lsort -real -index 1 $upper] [lsort -real -decreasing -index 1 $lower]]
       }
-      set flops [end_on_reset [lmap entry $order {lindex $entry 0}] {}]
+      set flops [end_on_reset [lmap entry $order {lindex $entry 0}] {} $end_window]
       if {$flops eq ""} {
         error "scan_stitch: chain $chain of domain $domain has no flop that reset sets"
       }
@@ -246,17 +246,35 @@ proc reset_flop {inst} {
   return [regexp {\$_(SDFF|SDFFE|SDFFCE|ADFF|ADFFE|DFFSR|DFFSRE)_} [$inst getName]]
 }
 
-# Moves the latest flop of the order that reset sets, and that "excluded" does
-# not name, to the end of the chain. Returns the new order, or an empty list
-# when no flop qualifies.
-proc end_on_reset {order excluded} {
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+# Moves a flop that reset sets, and that "excluded" does not name, to the end of
+# the chain: of those in the last "window" share of the order, the one whose
+# output has the most setup slack, because the scan output port then loads it
+# and pulls it towards the edge. Timing must be estimated first. Returns the
+# new order, or an empty list when no flop qualifies.
+proc end_on_reset {order excluded {window 1.0}} {
+  set first [expr {int((1.0 - $window) * [llength $order])}]
+  set best ""
+  for {set index $first} {$index < [llength $order]} {incr index} {
     set inst [lindex $order $index]
-    if {[reset_flop $inst] && $inst ni $excluded} {
-      return [concat [lreplace $order $index $index] [list $inst]]
+    if {![reset_flop $inst] || $inst in $excluded} {
+      continue
+    }
+    set slack [get_property [sta::find_pin "[$inst getName]/QN"] slack_max]
+    if {![string is double -strict $slack]} {
+      set slack 1e9
+    }
+    if {$best eq "" || $slack > $best_slack} {
+      set best $index
+      set best_slack $slack
     }
   }
-  return {}
+  if {$best eq ""} {
+    if {$window < 1.0} {
+      return [end_on_reset $order $excluded 1.0]
+    }
+    return {}
+  }
+  return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
 }
 
 # Gives each part of a domain at least one flop that reset sets and that

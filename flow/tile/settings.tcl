@@ -62,6 +62,7 @@ set macro_strap_pitch 4.32
 # SCAN
 set scan_chains 16
 set scan_max_length 800
+set scan_end_window 0.25               ;# share of a chain, at its end, from which the last flop is chosen
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}   ;# plain flop prefix and its scan twin
 
 # PLACEMENT

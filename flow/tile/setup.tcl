@@ -50,6 +50,15 @@ proc load_stage {name} {
   define_mode_scenes $modes $corners
   read_constraints
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  source_router_settings
+}
+
+# The router's own settings for the tile's repairs stand apart from the flow.
+proc source_router_settings {} {
+  if {![info exists ::env(TILE_ROUTER_SETTINGS)] || ![file exists $::env(TILE_ROUTER_SETTINGS)]} {
+    error "setup: TILE_ROUTER_SETTINGS names no file"
+  }
+  source $::env(TILE_ROUTER_SETTINGS)
 }
 
 proc save_stage {name} {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_global_place
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -121,13 +122,44 @@ proc first_stage {inst} {
 # stands inside a chain.
 set early_flops [lmap pair [root_clock_gates core_clk] {lindex $pair 1}]
 
-# Synchronizer first stages and the early enable flops never end a chain, and
-# every chain ends on a flop that reset sets (see end_on_reset).
-set no_end {}
+# Synchronizer stages and the early enable flops never end a chain, and every
+# chain ends on a flop that reset sets (see end_on_reset). A second stage is
+# found as a flop that a first stage drives through at most two gates, such as
+# the synchronous reset's AND.
+proc driven_flops {inst} {
+  set found {}
+  set pending [list [list [[$inst findITerm QN] getNet] 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[has_clock_pin $master]} {
+        lappend found $load
+      } elseif {$depth < 2} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set no_end $early_flops
 foreach clock $domains {
   foreach inst [dict get $flops $clock] {
-    if {[first_stage $inst] || $inst in $early_flops} {
-      lappend no_end $inst
+    if {[first_stage $inst]} {
+      lappend no_end $inst {*}[driven_flops $inst]
     }
   }
 }
