@@ -56,6 +56,8 @@ include formal/model.mk
 include scripts/scan.mk
 include scripts/targets.mk
 include scripts/flat_timing.mk
+include handoff/handoff.mk
+include scripts/pin_table.mk
 
 .PHONY: help views synth-tile synth-top bench signoff-tile signoff-top early-tile early-top \
         equiv-tile equiv-top flow-tile flow-top layout-tile layout-top checks-layout lock-tile lock-top model-tests ci clean \

@@ -1,0 +1,203 @@
+# HAND-OFF PACKAGE
+# make handoff HANDOFF_RUN=NAME packs the final layouts into build/handoff, with
+# the views written from them and a manifest. The layouts are taken as they
+# stand. Their paths are absolute, and no rule of the flow names them, so make
+# never rebuilds a layout from here. HANDOFF_BUILD names another build folder
+# (a release checkout's, say), and HANDOFF_REPOSITORY the checkout that built
+# its layouts. The manifest gives that commit and this checkout's, which wrote
+# the views and lists.
+HANDOFF_RUN ?=
+HANDOFF_BUILD ?= build
+HANDOFF_REPOSITORY ?= .
+HANDOFF_FROM := $(abspath $(HANDOFF_BUILD))
+HANDOFF_TOP := $(HANDOFF_FROM)/exedra_npu/final
+HANDOFF_TILE := $(HANDOFF_FROM)/npu_tile
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func bist shift
+HANDOFF_BUDGETS ?= handoff/tile_budgets.csv
+
+HANDOFF_FILES := exedra_npu.gds exedra_npu.lef exedra_npu.v exedra_npu_clock_arrival.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),exedra_npu_$(corner).lib exedra_npu_$(corner).spef npu_tile_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),exedra_npu_$(mode).sdc) \
+  npu_tile.lef tile_budgets.csv bist_map.csv scan_chains.csv
+
+SOC_TIMER ?= $(PNR)
+handoff_time = /usr/bin/time -a -o $(HANDOFF_WORK)/steps.txt -f "$(1): %e s, %M KB"
+handoff_env = TOP_DIR=$(HANDOFF_WORK)
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(HANDOFF_RUN)),)
+$(error handoff: name the run, as in make handoff HANDOFF_RUN=11)
+endif
+endif
+
+.PHONY: handoff handoff-check handoff-check-bad bist-map handoff-source
+
+# The build folder's name is kept in a file that changes only with it, and
+# everything built from the layouts depends on that file, so that a package
+# from one build folder is never taken for one from another.
+HANDOFF_SOURCE := $(HANDOFF_WORK)/source.txt
+
+handoff-source:
+	mkdir -p $(HANDOFF_WORK)
+	echo "$(HANDOFF_FROM)" > $(HANDOFF_SOURCE).new
+	cmp -s $(HANDOFF_SOURCE).new $(HANDOFF_SOURCE) || mv $(HANDOFF_SOURCE).new $(HANDOFF_SOURCE)
+	rm -f $(HANDOFF_SOURCE).new
+
+$(HANDOFF_SOURCE): handoff-source
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)): $(HANDOFF_SOURCE)
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --layout-repository $(HANDOFF_REPOSITORY) \
+	  --expect $(HANDOFF_FILES) --out $(HANDOFF_DIR)/manifest.csv
+	cp $(HANDOFF_DIR)/manifest.csv handoff/manifest.csv
+
+# LAYOUT AND NETLISTS
+$(HANDOFF_DIR)/exedra_npu.gds $(HANDOFF_DIR)/exedra_npu.v: $(HANDOFF_DIR)/%: $(HANDOFF_TOP)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/npu_tile.lef: $(HANDOFF_TILE)/npu_tile.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/npu_tile_%.lib: $(HANDOFF_TILE)/views/npu_tile_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# The kit's extraction rules hold a single RC model, which the router extracts
+# whatever the corner. Every corner's SPEF is therefore the flow's one
+# extraction of the final layout, and the manifest shows the three as equal.
+$(HANDOFF_DIR)/exedra_npu_%.spef: $(HANDOFF_TOP)/exedra_npu.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT
+$(HANDOFF_DIR)/exedra_npu.lef: $(HANDOFF_TOP)/exedra_npu.odb handoff/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(call handoff_time,abstract) $(PNR) handoff/abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
+	@grep "^abstract:" $(HANDOFF_WORK)/abstract.log
+
+# TIMING VIEWS
+# One session a corner, from a copy of the constraints without their driving
+# cells.
+$(HANDOFF_WORK)/sdc/%.sdc: constraints/exedra_npu/%.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+HANDOFF_VIEW_SDCS := $(HANDOFF_WORK)/sdc/mission.sdc $(HANDOFF_WORK)/sdc/environment.sdc
+.PRECIOUS: $(HANDOFF_WORK)/sdc/%.sdc $(HANDOFF_WORK)/views/exedra_npu_%.lib $(HANDOFF_WORK)/views/exedra_npu_%_arrival.csv
+
+$(HANDOFF_WORK)/views/exedra_npu_%.lib $(HANDOFF_WORK)/views/exedra_npu_%_arrival.csv: $(HANDOFF_TOP)/exedra_npu.odb \
+    $(HANDOFF_TOP)/exedra_npu.spef $(HANDOFF_TILE)/views/npu_tile_%.lib $(HANDOFF_VIEW_SDCS) $(SRAM_VIEWS) \
+    flow/top/views.tcl $(TOP_COMMON) $(HANDOFF_SOURCE)
+	mkdir -p $(@D)
+	$(handoff_env) CORNERS=$* VIEW_DIR=$(@D) VIEW_DB=$(HANDOFF_TOP)/exedra_npu.odb VIEW_SPEF=$(HANDOFF_TOP)/exedra_npu.spef \
+	  VIEW_TILE_LIB=$(HANDOFF_TILE)/views/npu_tile_$*.lib VIEW_SDC=$(HANDOFF_WORK)/sdc/mission.sdc \
+	  $(call handoff_time,views $*) $(PNR) flow/top/views.tcl > $(@D)/exedra_npu_$*.log 2>&1 \
+	  || { tail -20 $(@D)/exedra_npu_$*.log; exit 1; }
+	@test -s $(@D)/exedra_npu_$*.lib || { echo "handoff: no $* view written"; exit 1; }
+
+$(HANDOFF_DIR)/exedra_npu_%.lib: $(HANDOFF_WORK)/views/exedra_npu_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/exedra_npu_clock_arrival.csv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/exedra_npu_$(corner)_arrival.csv)
+	mkdir -p $(@D)
+	{ echo "# Generated by flow/top/views.tcl (make handoff): mean clock arrival at the spine's registers after the block's clock pin; the port budgets count from it."; \
+	  echo "corner,clock,mean_arrival_ps"; cat $(filter %.csv,$^); } > $@
+
+# CONSTRAINTS
+# One file a mode, written by the router with each port budget resolved.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/exedra_npu_$(mode).sdc) &: $(HANDOFF_TOP)/exedra_npu.odb \
+    $(HANDOFF_TOP)/exedra_npu.spef $(HANDOFF_TILE)/views/npu_tile_slow.lib $(wildcard constraints/exedra_npu/*.sdc) \
+    $(SRAM_VIEWS) handoff/constraints.tcl $(TOP_COMMON)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(handoff_env) SDC_DB=$(HANDOFF_TOP)/exedra_npu.odb SDC_SPEF=$(HANDOFF_TOP)/exedra_npu.spef \
+	  SDC_TILE_LIB=$(HANDOFF_TILE)/views/npu_tile_slow.lib SDC_DIR=constraints/exedra_npu SDC_MODES="$(HANDOFF_MODES)" \
+	  SDC_OUT=$(HANDOFF_DIR) $(call handoff_time,constraints) $(PNR) handoff/constraints.tcl \
+	  > $(HANDOFF_WORK)/constraints.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints.log; exit 1; }
+
+# LISTS
+# The committed lists must match the package's own layouts and RTL, or the
+# package would describe another design.
+define handoff_list
+	diff <(grep -v '^#' $(1)) <(grep -v '^#' $(2)) > $(HANDOFF_WORK)/$(notdir $(1)).diff \
+	  || { head -5 $(HANDOFF_WORK)/$(notdir $(1)).diff; echo "handoff: $(1) is out of date; $(3)"; exit 1; }
+endef
+
+$(HANDOFF_DIR)/tile_budgets.csv: $(HANDOFF_BUDGETS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/bist_map.csv: handoff/bist_map.csv scripts/handoff_bist_map.py $(HANDOFF_TILE)/final/npu_tile.v $(wildcard rtl/*.sv)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(PYTHON) scripts/handoff_bist_map.py --rtl rtl --tile-netlist $(HANDOFF_TILE)/final/npu_tile.v \
+	  --out $(HANDOFF_WORK)/bist_map.csv
+	$(call handoff_list,handoff/bist_map.csv,$(HANDOFF_WORK)/bist_map.csv,run make bist-map)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_chains.csv: handoff/scan_chains.csv scripts/scan_chain_list.py $(HANDOFF_TILE)/scan_chains.txt \
+    $(HANDOFF_TILE)/final/npu_tile.v $(HANDOFF_FROM)/exedra_npu/scan_chains.txt $(HANDOFF_TOP)/exedra_npu.v
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(PYTHON) scripts/scan_chain_list.py --tile-chains $(HANDOFF_TILE)/scan_chains.txt \
+	  --tile-netlist $(HANDOFF_TILE)/final/npu_tile.v --top-chains $(HANDOFF_FROM)/exedra_npu/scan_chains.txt \
+	  --top-netlist $(HANDOFF_TOP)/exedra_npu.v --out $(HANDOFF_WORK)/scan_chains.csv
+	$(call handoff_list,handoff/scan_chains.csv,$(HANDOFF_WORK)/scan_chains.csv,run make scan-list)
+	cp $< $@
+
+bist-map:
+	$(PYTHON) scripts/handoff_bist_map.py --rtl rtl --tile-netlist $(HANDOFF_BUILD)/npu_tile/final/npu_tile.v --out handoff/bist_map.csv
+
+# SOC CHECK
+# The slow model in a wrapper of its own, in a fresh timing session for each
+# mode, with the ports held to the specification's budgets. The bad case asks
+# the event streams for a whole core period outside, which no port can meet.
+HANDOFF_EVENT_PS := 300
+HANDOFF_BUS_PS := 1100
+HANDOFF_SHIFT_PS := 4000
+HANDOFF_BAD_EVENT_PS := 678
+HANDOFF_DRIVER_LIB := $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# The check takes the package as it stands, and refuses one that differs from
+# its manifest, so that it never rebuilds a part of it from another build.
+HANDOFF_CHECK_INPUTS := handoff/soc_check.tcl scripts/handoff_wrapper.py
+
+handoff_wrapper = $(PYTHON) scripts/handoff_wrapper.py --netlist $(HANDOFF_DIR)/exedra_npu.v --module exedra_npu \
+  --wrapper exedra_npu_soc --out $(1)/wrapper.v
+
+# $(1) folder, $(2) event stream budget in ps
+define handoff_soc_check
+	(cd $(HANDOFF_DIR) && grep -v '^#' manifest.csv | awk -F, 'NR > 1 {print $$3 "  " $$1}' | sha256sum --check --quiet) \
+	  || { echo "handoff-check: $(HANDOFF_DIR) differs from its manifest; run make handoff"; exit 1; }; \
+	package=$$(grep -v '^#' $(HANDOFF_DIR)/manifest.csv | awk -F, 'NR == 2 {print "run " $$4 " (layouts of " $$5 ")"}'); \
+	failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  CHECK_MODE=$$mode CHECK_DIR=$(1) CHECK_LIB=$(HANDOFF_DIR)/exedra_npu_slow.lib CHECK_DRIVER_LIB=$(HANDOFF_DRIVER_LIB) \
+	    CHECK_WRAPPER=$(1)/wrapper.v CHECK_TOP=exedra_npu_soc CHECK_ARRIVAL=$(HANDOFF_DIR)/exedra_npu_clock_arrival.csv \
+	    CHECK_EVENT_PS=$(2) CHECK_BUS_PS=$(HANDOFF_BUS_PS) CHECK_SHIFT_PS=$(HANDOFF_SHIFT_PS) \
+	    $(call handoff_time,soc check $$mode) $(SOC_TIMER) handoff/soc_check.tcl > $(1)/$$mode.log 2>&1 || failed=1; \
+	  grep -A10 "^soc_check: $$mode " $(1)/$$mode.log || { echo "soc_check: $$mode gave no result, see $(1)/$$mode.log"; failed=1; }; \
+	done; \
+	{ echo "# Generated by handoff/soc_check.tcl (make handoff-check) from build/handoff; do not edit."; \
+	  echo "# The slow model of $$package, in a wrapper; the fabric's registers at the block's mean clock arrival."; \
+	  echo "# Slack in ps, at the worst port of each group."; \
+	  printf "# %-4s %-10s %4s %6s %9s  %-16s %8s  %s\n" mode group ports budget setup port hold port; \
+	  cat $(foreach mode,$(HANDOFF_MODES),$(1)/$(mode).txt); } > $(1)/soc_check.txt; \
+	test $$failed -eq 0
+endef
+
+handoff-check: $(HANDOFF_CHECK_INPUTS)
+	mkdir -p $(HANDOFF_WORK)/check
+	$(call handoff_wrapper,$(HANDOFF_WORK)/check)
+	$(call handoff_soc_check,$(HANDOFF_WORK)/check,$(HANDOFF_EVENT_PS))
+	cp $(HANDOFF_WORK)/check/soc_check.txt handoff/soc_check.txt
+
+handoff-check-bad: $(HANDOFF_CHECK_INPUTS)
+	mkdir -p $(HANDOFF_WORK)/check_bad
+	$(call handoff_wrapper,$(HANDOFF_WORK)/check_bad)
+	! { $(call handoff_soc_check,$(HANDOFF_WORK)/check_bad,$(HANDOFF_BAD_EVENT_PS)); }
+	grep -q "^func FAIL ev_" $(HANDOFF_WORK)/check_bad/soc_check.txt
+	@echo "handoff-check-bad: the event streams' impossible budget failed, as it must"
