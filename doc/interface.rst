@@ -61,6 +61,9 @@ scan_out             out    72      scan chain outputs
 valid is high, data holds and valid stays high until the transfer. Ready may
 change at any time.
 
+``ev_out_data`` is 0 after a core reset. While ``ev_out_valid`` is low it holds
+the last event that the SoC took, or 0 if it has taken none since the reset.
+
 Scan chain ``16*t + i`` belongs to tile ``t`` (0 NW, 1 NE, 2 SW, 3 SE), and
 chains 64 to 71 to the spine. The RTL ties ``scan_out`` low. Scan insertion
 stitches the chains and drives them.
@@ -212,6 +215,10 @@ while the core domain works. Every transfer gets OKAY or a two-cycle ERROR
 response. ERROR is given for: a window of 5 to 7, a size other than a word, an
 address with bits 1:0 not zero, a refusal by the spine or a tile, and any
 access while the core domain is in reset. A transfer never waits forever.
+
+``ahb_hrdata`` is 0 after ``hresetn`` and changes only at the end of an OKAY
+transfer, where a read returns its word. Wait states and an ERROR response
+leave it unchanged.
 
 Meetings on one resource
 ------------------------

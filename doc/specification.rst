@@ -462,6 +462,8 @@ buffer placed at the south edge, with registers at the pins.
   for each place of the ISP ingress queue.
 - The ``ev_out_`` buffer holds four events, a head register and a store of
   three. ``ev_out_valid`` and ``ev_out_data`` come straight from registers.
+  The head's data register resets to 0 and loads only when the head takes an
+  event, so it keeps the last event while the head is empty.
   ``ev_out_ready`` only selects between the buffer's two next states at its
   flops, which agree while the buffer is empty. The buffer returns a credit
   to the router in the cycle after each transfer.

@@ -79,7 +79,7 @@ module npu_ahb_slave (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ahb_hrdata <= '0;
-    end else if (xfer_done) begin
+    end else if (xfer_done && !xfer_error) begin
       ahb_hrdata <= xfer_rdata;
     end
   end

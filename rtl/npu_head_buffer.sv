@@ -26,7 +26,8 @@ module npu_head_buffer #(
   logic                    refill;
   logic                    fill;
   logic [WIDTH-1:0]        refill_data;
-  logic [WIDTH-1:0]        fill_data;
+  logic [WIDTH-1:0]        head_data_pop;
+  logic [WIDTH-1:0]        head_data_hold;
   logic [POINTER_BITS-1:0] read_pointer_pop;
   logic [POINTER_BITS-1:0] read_pointer_hold;
   logic [COUNT_BITS-1:0]   count_pop;
@@ -55,12 +56,17 @@ module npu_head_buffer #(
   assign refill = stored | write_valid;
   assign refill_data = stored ? store[read_pointer] : write_data;
   assign fill = ~head_valid & write_valid;
-  assign fill_data = head_valid ? head_data : write_data;
 
   assign read_pointer_pop = refill ? following(read_pointer) : read_pointer;
   assign read_pointer_hold = fill ? following(read_pointer) : read_pointer;
   assign count_pop = (stored & ~write_valid) ? count - 1'b1 : count;
   assign count_hold = (head_valid & write_valid) ? count + 1'b1 : count;
+
+  // The head data loads only when the head takes an event, and keeps the last one while
+  // the head is empty. Reset is applied in both outcomes, so that pop still only selects
+  // at the flops.
+  assign head_data_pop = !rst_n ? '0 : refill ? refill_data : head_data;
+  assign head_data_hold = !rst_n ? '0 : fill ? write_data : head_data;
 
   // HEAD AND POINTERS
   always_ff @(posedge clk) begin
@@ -75,9 +81,9 @@ module npu_head_buffer #(
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_data <= refill_data;
+      head_data <= head_data_pop;
     end else begin
-      head_data <= fill_data;
+      head_data <= head_data_hold;
     end
   end
 

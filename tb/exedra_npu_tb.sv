@@ -339,6 +339,7 @@ module exedra_npu_tb;
   logic previous_valid;
   logic previous_ready;
   logic [31:0] previous_data;
+  logic [31:0] out_idle_data;                    // ev_out_data while ev_out_valid is low
 
   task automatic check_out_event(input logic [31:0] data);
     int x;
@@ -422,6 +423,9 @@ module exedra_npu_tb;
       end
       if (out_forbidden && ev_out_valid === 1'b1)
         fail("ev_out_valid high while the core domain is in reset");
+      if (ev_out_valid === 1'b0 && ev_out_data !== out_idle_data)
+        fail($sformatf("ev_out_data %h with ev_out_valid low, expected %h from the last event or reset",
+                       ev_out_data, out_idle_data));
     end
     if (ev_out_valid === 1'b1)
       out_valid_cycles <= out_valid_cycles + 1;
@@ -434,6 +438,10 @@ module exedra_npu_tb;
     previous_valid <= ev_out_valid;
     previous_ready <= ev_out_ready;
     previous_data <= ev_out_data;
+    if (core_rst_n === 1'b0)
+      out_idle_data <= '0;
+    else if (ev_out_valid === 1'b1 && ev_out_ready === 1'b1)
+      out_idle_data <= ev_out_data;
   end
 
   // PORT TIMING
@@ -466,12 +474,27 @@ module exedra_npu_tb;
   logic reply_error;
   int reply_address_waits;
 
+  logic hresetn_seen;
+  bit hclk_sampled;                              // hresetn_seen and ahb_rdata_seen hold samples
+
+  // HRDATA is 0 after a reset of hclk and changes only at the edge that ends an OKAY transfer.
   always @(posedge hclk) begin
     ahb_ready_seen <= ahb_hreadyout;
     ahb_resp_seen <= ahb_hresp;
     ahb_rdata_seen <= ahb_hrdata;
+    hresetn_seen <= hresetn;
+    hclk_sampled <= 1'b1;
     if (checking && hresetn === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp}))
       fail("HREADYOUT or HRESP unknown");
+    if (hclk_sampled && hresetn_seen !== 1'b1) begin
+      if (ahb_hrdata !== 32'h0)
+        fail($sformatf("HRDATA %h after a reset of hclk", ahb_hrdata));
+    end else if (hclk_sampled && ahb_hrdata !== ahb_rdata_seen) begin
+      if (ahb_hresp === 1'b1)
+        fail($sformatf("HRDATA changed from %h to %h with an ERROR response", ahb_rdata_seen, ahb_hrdata));
+      else if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("HRDATA changed from %h to %h in a wait state", ahb_rdata_seen, ahb_hrdata));
+    end
   end
 
   task automatic ahb_idle();
@@ -1199,6 +1222,7 @@ module exedra_npu_tb;
   task automatic power_up();
     failures = 0;
     checking = 1'b0;
+    hclk_sampled = 1'b0;
     out_check_on = 1'b0;
     out_before_setup = 0;
     monitor_epoch = monitor_epoch_seen + 1;
@@ -1858,9 +1882,12 @@ module exedra_npu_tb;
         write_ok(tile_address(tile, TILE_CHAN + lane), CHAN_ALL_ONES);
       tile_run(tile);
     end
+    // reset with ev_out_ready held low
     core_cycles(200);
+    ready_mode = READY_HOLD;
     core_reset_pulse(1);
     wait_core_ready();
+    ready_mode = READY_ALWAYS;
     read_expect(spine_address(SPINE_STATUS), 32'h0000_00F0, "spine STATUS after reset");
     read_expect(spine_address(SPINE_BIST_STATUS), 32'h0, "BIST_STATUS after reset");
     for (int tile = 0; tile < TILES; tile++) begin
