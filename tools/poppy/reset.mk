@@ -37,7 +37,7 @@ $(RESET_X_DIR)/top.f: $(TOP_FILES) $(RESET_X_MODELS) tools/poppy/reset_x_tb.sv
 reset-x: $(RESET_X_DIR)/top.f
 	failed=0; \
 	for name in $(RESET_X_CASES); do \
-	  ( $(call reset_x_run,$(RESET_X_DIR)/top_$$name.log,RESET X PASS,-f $< --top reset_x_tb --seed 1 +case=$$name) ) || failed=1; \
+	  ( $(call reset_x_run,$(RESET_X_DIR)/top_$$name.log,RESET X PASS,-f $< --top reset_x_tb --seed 1 +case=$$name +all_outputs) ) || failed=1; \
 	done; \
 	exit $$failed
 

@@ -4,10 +4,8 @@
 // Checked bit by bit, in the clock domain that drives them:
 //   core_clk  ev_in_ready, ev_out_valid, scan_out[70:0], ev_out_data with +all_outputs
 //   hclk      ahb_hreadyout, ahb_hresp, scan_out[71], ahb_hrdata with +all_outputs
-// The data ports are checked only on request. The head register behind ev_out_data has no
-// reset and is valid only with ev_out_valid, and ahb_hrdata takes an unknown word from a read
-// refused while the core domain is in reset. The same bench runs on the RTL and on the final
-// netlist, whose ports are the same.
+// Both make targets give +all_outputs. Without it only the control outputs are checked.
+// The same bench runs on the RTL and on the final netlist, whose ports are the same.
 // The cases (+case=NAME) all start from unknown registers and memories:
 //   both        both resets released together
 //   core_alone  hresetn released first, core_rst_n later, then core_rst_n again alone
