@@ -1,37 +1,99 @@
 Integration notes
 =================
 
-``exedra_npu`` is handed to chip integration as one hard block in ASAP7. Every
+``exedra_npu`` is handed to chip integration as one hard block in ASAP7. In
+run 11's layout it is |die outline|. Four hardened copies of ``npu_tile``
+(|tile outline| each, instances ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``
+and ``u_tile_se``) sit around the spine, which is flat in the top. Every
 signal pin is on the south edge on M5, facing the fabric. The block routes
-signals up to M7 and uses M8 and M9 for its power mesh. No SoC wire may cross
-it. The SoC feeds the mesh from 16 um bumps on M9, with a bump of each rail
-every 40 um in x and y on a checkerboard of 20 um. The outline is about
-463 x 374 um (estimate) until the top floorplan run reports it.
+signals up to M7 and uses M8 and M9 for its power grid alone. Its abstract
+blocks M1 to M9 over the whole outline, so no SoC wire may cross it. Ports
+and registers are given in the note "Interface of exedra-npu".
 
-Inside, four hardened copies of ``npu_tile`` (``u_tile_nw``, ``u_tile_ne``,
-``u_tile_sw``, ``u_tile_se``) sit around the spine, which is flat in the top.
-Ports and registers are given in the interface note.
+The block is not signed off yet. Each figure below names its run. Run 10
+(recorded at commit 6979852) gave what is measured so far. Run 11 rebuilds
+both levels from a clean checkout of commit 70a2efa and makes a whole
+sign-off run of each (``make signoff``). Its layouts exist, and the package
+described here was built from them, but its sign-off has not reported yet.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-=================================  ==============================================  =====================================
-view                               file                                            written by
-=================================  ==============================================  =====================================
-layout                             ``build/exedra_npu/final/exedra_npu.gds``       top layout flow (``make flow-top``)
-abstract (LEF)                     ``build/exedra_npu/views/exedra_npu.lef``       top layout flow
-timing views, slow, typical, fast  ``build/exedra_npu/views/exedra_npu_*.lib``     top layout flow
-netlist                            ``build/signoff/exedra_npu/layout/final.v``     top sign-off (``make signoff-top``)
-parasitics, one SPEF a corner      ``build/signoff/exedra_npu/parasitics/``        top sign-off
-constraints, one SDC a mode        ``constraints/exedra_npu/``                     committed
-tile abstract and timing views     ``build/npu_tile/views/``                       tile layout flow (``make flow-tile``)
-per-tile budgets                   ``constraints/npu_tile/``, Timing model below   committed
-SRAM run-time views                ``build/views/``                                ``make views``
-BIST map, scan chain list          this note                                       committed
-=================================  ==============================================  =====================================
+The floorplan stage derives the outline afresh in every run. The die is two
+tile widths plus the spine column, whose width follows the synthesized area
+of the spine's centre units on a 0.432 um grid. The height is the south strip
+for the pins, two tile heights and the 4.344 um channel between the north and
+south tiles. The note "Top floorplan" (section Outline) gives the rules. In
+run 10 the die was 495.072 x 447.120 um. In run 11 the spine synthesized
+slightly smaller, its column came out one grid step narrower, and the die is
+0.432 um narrower. Both keep the die area goal set at RTL freeze (at most
+221,357 um2).
 
-At this revision no level is laid out yet, and none of the layout views has
-been built.
+The pins are placed in groups from west to east with ``core_clk`` on the
+spine's centre line, so their x positions move with the die width. The SoC
+must therefore take the pins from the abstract of the package it receives,
+not from an earlier one. The table below is generated from that abstract by
+``make pin-table``, which also writes the full list, one row a bit, to
+``handoff/pins.csv``.
+
+.. include:: generated/pins.rst
+
+The event streams and the core clock sit in the middle, under the spine, with
+the tile scan chains beside them. The bus, whose budget is 1.1 ns, is at the
+west end, and the spine's test pins at the east end. The note "Top floorplan"
+(section Pins) explains this order.
+
+Power
+-----
+
+The SoC feeds the grid from 16 um bumps on M9. They stand on a 20 um grid,
+in a checkerboard centred on the die, with VDD where both the column and the
+row index are even and VSS where both are odd. Each rail therefore has a bump
+every 40 um in x and y. On run 11's die that gives 24 columns from x =
+17.32 um and 22 rows from y = 13.56 um, 132 bumps of each rail. In run 10 the
+columns started at x = 17.54 um.
+
+======  ===================================================  ===============================
+layer   shape                                                joined to
+======  ===================================================  ===============================
+M9      2.0 um straps, two of the column's rail 4 um either  bumps
+        side of each bump column, north to south
+M8      2.0 um straps, a VDD and VSS pair every 6 um, east   M9 (V8 cuts at 0.114 um)
+        to west
+M7      0.544 um straps, a pair every 5.4 um over the        M8, tiles' M6 supply pins
+        spine and every 2.7 um over the tiles                (V6 cuts at 0.34 x 0.08 um)
+M1, M2  0.018 um rails of the spine's standard cells         M7 through via stacks
+======  ===================================================  ===============================
+
+The tiles keep M5 and M6 for their own grid, and the top adds nothing on
+those layers. The sign-off drop analysis is static and takes its supplies at
+four points for each bump, 4 um above and below its centre on both of its
+straps, 528 points for each rail.
+
+The specification allows a static drop of 3% a rail (21 mV of the 0.7 V at
+which the drop is checked). The tile takes 0.8% and the top 2.2%, and the two
+drops add, so the project's own check sums them. The note "Floorplan,
+clocking, power and test" (section Power and IR drop) derives the split.
+
+=================================  ======  ============================  ==========================================
+figure                             limit   value                         run
+=================================  ======  ============================  ==========================================
+tile drop, VDD and VSS             0.8%    0.36%, 0.30%                  run 10, whole tile sign-off run
+top drop, VDD and VSS              2.2%    1.62% (11.4 mV), 1.61%        run 10, partial sign-off runs on the final
+                                           (11.3 mV)                     top layout
+sum of both levels, VDD and VSS    3%      1.98%, 1.91%                  run 10
+tile power                                 61.6 mW                       run 10, whole tile sign-off run
+block power                                252.8 mW, 246.4 mW of it in   run 10, whole top run on the layout before
+                                           the four tiles                the final one
+=================================  ======  ============================  ==========================================
+
+The top figures are those of run 10's partial runs, because no whole top run
+was made on its final layout. Run 11's whole top run replaces the top drop
+and the sums when it reports. The worst VDD drop lay in ``u_tile_nw`` and the
+worst VSS drop in ``u_tile_se``. The block draws about 360 mA at 0.7 V, or
+2.7 mA a bump. The power figures rest on the specified SRAM power (3 mW for
+each active 256x128 macro, 1.5 mW for each 128x64 macro), so they and the
+drop are estimates.
 
 Instantiation
 -------------
@@ -69,58 +131,186 @@ macros in all.
      .scan_out      (npu_scan_out)
    );
 
-Clocks and resets
------------------
+Clocks, resets and mode pins
+----------------------------
 
 ================  =============================================================
 port              what the SoC must provide
 ================  =============================================================
-``core_clk``      1.475 GHz (678 ps), timed with 20 ps setup and 8 ps hold uncertainty
-``hclk``          400 MHz, asynchronous to ``core_clk``
-``core_rst_n``    asserted and released at any time, synchronized inside
-``hresetn``       released synchronously to ``hclk``, as AMBA asks of the system
-``test_mode``     0 in function and BIST, 1 only in scan test
+``core_clk``      1.475 GHz (678 ps) in function and BIST, 100 MHz in scan
+                  shift
+``hclk``          400 MHz (2.5 ns), asynchronous to ``core_clk``, 100 MHz in
+                  scan shift, from the same source as ``core_clk``
+``core_rst_n``    asserted and released at any time, with ``core_clk``
+                  running, synchronized inside
+``hresetn``       released synchronously to ``hclk``, as AMBA asks of the
+                  system, and held low for at least one ``hclk`` edge
 ``bist_mode``     static, 1 for memory BIST while every tile is stopped
+``test_mode``     static, 0 in function and BIST, 1 only in scan test
 ``scan_en``       0 except during scan shift
 ================  =============================================================
 
-In scan shift both clocks run at up to 100 MHz on their own ports.
-``test_mode`` bypasses the core reset synchronizer, so ``core_rst_n`` controls
-the core reset directly during scan test. What the ports do around each reset
-is given in the interface note, section Meetings on one resource.
+The timing uncertainty is 20 ps at setup on ``core_clk``, 50 ps on ``hclk``
+and 300 ps in scan shift, and 8 ps at hold on every clock. The clocks are
+timed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and
+fast corners for hold.
 
-Port timing
------------
+``core_rst_n`` clears the reset synchronizer and the ``ev_in_ready`` flop at
+once. Every other flop of the block resets synchronously, so each clock must
+run while its reset is asserted. A reset sequencer in the spine puts the tiles
+in reset, holds them for at least 16 cycles and releases the spine last, at
+least 32 core cycles in all. ``hresetn`` resets the AHB-Lite slave directly
+and is timed like the bus. In scan test ``test_mode`` bypasses the reset
+synchronizer, so that ``core_rst_n`` drives the core reset directly.
+``test_mode`` also holds every macro's chip enable low.
 
-Budgets count from the mean clock arrival at the port registers of the block. Both
-event streams are registered next to their pins, and the block uses little of
-its share.
+What each port does around a reset is given below. The counts are core
+cycles after ``core_rst_n`` rises, as the specification (section Fixed
+latencies) gives them. The interface note (section Meetings on
+one resource) gives what happens to traffic in flight.
 
-====================================  ============  ===========  ============
-ports                                 modes         input delay  output delay
-====================================  ============  ===========  ============
-``ev_in_*``, ``ev_out_*``             func, bist    300 ps       300 ps
-``ahb_*``, ``hresetn``                func, bist    1.1 ns       1.1 ns
-every port                            shift         4 ns         4 ns
-====================================  ============  ===========  ============
+==================================  ==============================================  ============================================
+port                                ``core_rst_n`` low and reset sequence           ``hresetn`` low
+==================================  ==============================================  ============================================
+``ev_in_ready``                     0 from the moment ``core_rst_n`` falls, as the  unaffected
+                                    synchronizer clears it, and rises 34 cycles
+                                    after ``core_rst_n`` rises
+``ev_out_valid``                    a transfer at the first edge after the fall     unaffected
+                                    completes, and it is 0 from then until the
+                                    sequence ends
+``ev_out_data``                     0 from the first edge after the fall until the  unaffected
+                                    first event after the sequence
+``ahb_hreadyout``, ``ahb_hresp``    every transfer gets a two-cycle ERROR until     1 and OKAY from the first ``hclk`` edge, and
+                                    the sequence has ended and the slave has seen   the first transfer after the release is
+                                    it, up to three ``hclk`` cycles more            taken in its first cycle
+``ahb_hrdata``                      unaffected, and an ERROR response leaves it     0 from the first ``hclk`` edge
+                                    unchanged
+``scan_out``                        no function outside scan test                   no function outside scan test
+==================================  ==============================================  ============================================
 
-Inputs are taken as driven by a ``BUFx4`` and outputs as loaded with 5 fF.
-``bist_mode`` and ``test_mode`` are static and are held by case analysis in
-each mode.
+Outside reset ``ev_out_data`` holds the last event's data while
+``ev_out_valid`` is low. ``ahb_hrdata`` changes only at the end of an OKAY
+transfer, so an ERROR response leaves it as the last OKAY transfer set it, or 0
+after ``hresetn``. ``ev_in_ready`` also falls at the first edge after
+``bist_mode`` rises, and an event taken at that edge is routed as usual.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's port registers.
+The package lists that arrival for each corner and clock
+(``exedra_npu_clock_arrival.csv``). In run 11's package it is 453.4 ps for
+``core_clk`` and 476.2 ps for ``hclk`` at the slow corner, and 273.6 and
+278.2 ps at the fast corner. The timing model does not carry it, so the SoC
+must clock its registers on these ports that much after the block's clock
+pins, as for any block with its own clock tree.
+
+========================================  ============  ===========  ============  ==========
+ports                                     modes         input delay  output delay  clock
+========================================  ============  ===========  ============  ==========
+``ev_in_*``, ``ev_out_*``                 func, bist    300 ps       300 ps        core_clk
+``ahb_*``, ``hresetn``                    func, bist    1.1 ns       1.1 ns        hclk
+``scan_in``, ``scan_out`` bits 0 to 70    func, bist    100 ps       100 ps        core_clk
+``scan_in[71]``, ``scan_out[71]``         func, bist    100 ps       100 ps        hclk
+every port but the clocks and             shift         4 ns         4 ns          either
+``test_mode``
+========================================  ============  ===========  ============  ==========
+
+The minimum delay is 0 in every row. ``core_rst_n`` must reach the reset
+synchronizer within 678 ps of the pin, clock latency not counted, and has no
+hold check. Inputs are taken as driven by a ``BUFx4`` and outputs as loaded
+with 5 fF. The scan ports carry no function at speed, and their 100 ps only
+keeps the chain ends timed. In shift, chain 71 and the bus ports count from
+``hclk`` and every other port from ``core_clk``. ``bist_mode``, ``test_mode``
+and ``scan_en`` are held by case analysis in function and BIST, and only
+``test_mode`` in shift.
+
+Both event streams are registered next to their pins. ``ev_out_ready`` is the
+one input on ``core_clk`` that does more than load a flop, because the head
+of the output buffer must advance in the cycle of the transfer.
+``ahb_htrans[0]`` is not decoded, so BUSY is taken as IDLE and SEQ as NONSEQ,
+and the slave takes one transfer at a time.
+
+The SoC can repeat the check of these budgets with ``make handoff-check``. It
+reads the block's slow timing model into a wrapper of its own, in a fresh
+timing session for each mode, with the SoC's port registers clocked at the
+block's mean clock arrival. It refuses a package that differs from its
+manifest. ``make handoff-check-bad`` asks the event streams for a whole core
+period outside, and must fail. On run 11's package (layouts of commit
+70a2efa) the check gave, in ps at the worst port of each group:
+
+=====  ====================  =====  ======  ============  ==========
+mode   group                 ports  budget  setup slack   hold slack
+=====  ====================  =====  ======  ============  ==========
+func   event inputs          34     300     48.8          63.3
+func   event outputs         34     300     128.8         115.1
+func   bus inputs            61     1,100   804.0         63.9
+func   bus outputs           34     1,100   885.4         176.7
+shift  core inputs           108    4,000   3,348.7       63.3
+shift  core outputs          105    4,000   5,256.4       115.1
+shift  bus inputs            62     4,000   5,154.0       63.9
+shift  bus outputs           35     4,000   5,235.4       176.7
+=====  ====================  =====  ======  ============  ==========
+
+BIST gives the same figures as func. The worst setup port is ``ev_out_ready``
+among the event inputs and ``scan_en`` in shift. ``core_rst_n`` and the scan
+ports are left untimed in func and BIST, and in shift the model gives
+``core_rst_n`` its setup arc but not its removal.
 
 Timing model
 ------------
 
-The timing views of the block are written at each corner with only that
-corner loaded, from the top SDC without its driving cells. Otherwise the driver
-of the clock port would be counted into every arc. The views record the clock tree
-path from ``core_clk`` to the registers. Inside the block each tile is timed by its
-own views, and the flat timing check of the project covers the paths across both
-levels.
+The timing models of the block are written at each corner with only that
+corner loaded, from the final layout and its extracted parasitics, under the
+mission constraints without their driving cells. Otherwise the driver of the
+clock port would be counted into every arc. The mission constraints hold no
+test pin, so one model serves every mode. Inside the block each tile is timed
+by its own views, and the flat timing check of the project covers the paths
+across both levels (run 10: setup +2.3 ps and hold +12.1 ps, the worst of
+every mode).
 
-Each tile has 300 ps outside it on every port in ``func`` and ``bist`` and
-4 ns in ``shift``, counted from its own mean clock arrival. Tile inputs are
-taken as driven by a ``BUFx4`` and outputs as loaded with 4 fF.
+Each tile has 300 ps outside it on every port in func and BIST and 4 ns in
+shift, counted from its own mean clock arrival. Tile inputs are taken as
+driven by a ``BUFx4`` and outputs as loaded with 4 fF.
+
+Tile budgets
+------------
+
+``tile_budgets.csv`` gives, for each tile, port group and mode, how much of
+the tile's budget the top uses. The figures come from flat timing of run 10's
+layouts on their extracted parasitics, setup at the slow corner and hold at
+the fast one, counted in the tile's own terms. A negative margin is a group
+whose top side breaks the tile's budget. Across the four tiles, in func and
+BIST:
+
+==========================  ====================================  ==============  ================
+group                       tile ports                            setup margin    hold margin
+==========================  ====================================  ==============  ================
+link input                  ``lin_valid``, ``lin_data``           +68.8 ps        +24.8 ps
+link output, in             ``lout_credit``                       +75.7 ps        +44.6 ps
+link output, out            ``lout_valid``, ``lout_data``,        +133.8 ps       +15.2 ps
+                            ``lin_credit``
+configuration, in           ``cfg_req``, ``cfg_we``,              +38.7 ps        +38.0 ps
+                            ``cfg_addr``, ``cfg_wdata``
+configuration, out          ``cfg_ack``, ``cfg_err``,             +201.9 ps       -0.2 ps (NW)
+                            ``cfg_rdata``, ``tile_idle``
+BIST, in                    ``bist_start``                        +108.9 ps       +40.7 ps
+BIST, out                   ``bist_done``, ``bist_fail``          +236.7 ps       -0.2 ps (NW)
+reset                       ``rst_n``                             +100.1 ps       +46.4 ps
+scan, in                    ``scan_in``                           -4.1 ps (NE)    +44.0 ps
+scan, out                   ``scan_out``                          -47.9 ps (NW)   +76.9 ps
+==========================  ====================================  ==============  ================
+
+Every functional group keeps its 300 ps with at least 38.7 ps to spare at
+setup. Two outputs of the NW tile (``cfg_rdata[2]`` and ``bist_fail``) are
+0.2 ps short of their hold budget. The tile scan ports use up to 47.9 ps more
+than 300 ps, at speed, where they carry no function. In shift the functional
+groups keep at least 3.7 ns of the 4 ns. The top's own 4 ns sits outside the
+block's pins, and the top's wires to the tiles come on top of it, so
+``scan_en`` (0.85 ns), ``bist_mode`` (0.52 ns) and ``scan_out`` (0.25 ns)
+exceed the tile's 4 ns. The 10 ns shift period covers that, and flat timing
+meets setup and hold in every mode. Each tile's clock root lies within 0.3 ps
+of the mean of the four.
 
 BIST map
 --------
@@ -133,6 +323,11 @@ Memory BIST runs March C- on all 116 macros at once. The sequence is:
 3. Write 1 to bit 0 of BIST_CTRL.
 4. Poll BIST_STATUS until it shows done, then read each tile's BIST_RESULT.
 5. Drive ``bist_mode`` low, reload the weights and clear every tile.
+
+A pass takes 2,567 core cycles against the 4,000 of the specification (bench
+run ``bist``, run 10), and BIST_STATUS gives the count in bits 31 to 16. While
+``bist_mode`` is high ``ev_in_ready`` stays low, and CTRL and every "stopped"
+word of a tile get ERROR.
 
 ==================  ===========  ==================
 register            tile         AHB byte address
@@ -161,41 +356,113 @@ bit        macro                 tile unit            index  contents
 31                                                           pass done
 =========  ====================  ===================  =====  ==================================
 
+``bist_map.csv`` lists the 116 macros one a row, with the tile, the address of
+its BIST_RESULT, the bit, the macro's instance path in the final netlist, its
+cell, unit and index, and the lanes whose data it holds. ``make bist-map``
+writes it from the RTL and the tile netlist, and ``make handoff`` refuses a
+package whose layouts give another map.
+
 Scan chains
 -----------
 
-Each chain holds at most 800 flops of one clock domain. A chain may invert the
-data it shifts, because the kit's scan flop has only an inverted output. The
-scan stitch writes the length and inversion of each chain.
+The block has 72 chains: 16 in each tile and 8 in the spine. Chain
+``16 t + i`` is chain i of tile t (0 NW, 1 NE, 2 SW, 3 SE), and ``scan_out``
+uses the same bit as ``scan_in``. Each chain holds at most 800 flops of one
+clock domain.
 
-====================  ==============  ==============
-``scan_in`` bits      owner           domain
-====================  ==============  ==============
-0 to 15               ``u_tile_nw``   ``core_clk``
-16 to 31              ``u_tile_ne``   ``core_clk``
-32 to 47              ``u_tile_sw``   ``core_clk``
-48 to 63              ``u_tile_se``   ``core_clk``
-64 to 70              spine           ``core_clk``
-71                    spine           ``hclk``
-====================  ==============  ==============
+====================  ==============  ============  =========================
+``scan_in`` bits      owner           clock         flops a chain (run 10)
+====================  ==============  ============  =========================
+0 to 15               ``u_tile_nw``   ``core_clk``  795
+16 to 31              ``u_tile_ne``   ``core_clk``  795
+32 to 47              ``u_tile_sw``   ``core_clk``  795
+48 to 63              ``u_tile_se``   ``core_clk``  795
+64 to 70              spine           ``core_clk``  365 or 366
+71                    spine           ``hclk``      113
+====================  ==============  ============  =========================
 
-``scan_out`` uses the same bit for the same chain. The register count of a tile is
-estimated at about 14,100 flops, more than 16 chains of 800 hold. If the tile's
-first synthesis confirms it, each tile takes 20 chains and the block has 88
-scan inputs and 88 scan outputs, numbered in the same way (20 a tile, then the
-spine). The note "Floorplan, clocking, power and test" derives the estimate in
-its section Scan.
+A tile holds 12,720 flops, all of them scanned, so its 16 chains leave 80
+places free. Run 11's stitch ends every chain on a flop that reset sets, so
+that no scan output is unknown after reset, and gives the spine chains 364
+to 366 flops.
+
+In scan test ``test_mode`` is 1 and ``scan_en`` is 1 while shifting. Both
+clocks shift at up to 100 MHz from one source. The kit's scan flop has only
+an inverted output, so a chain may invert the data it shifts. In run 10 every
+chain of odd length inverts and chain 70 (366 flops) does not. The shift
+simulation of every chain passed at both levels in run 10
+(``make scan-shift-tile scan-shift-top``).
+
+``scan_chains.csv`` lists every chain of the block, and the tile's own 16
+chains by their names inside the tile, each with its ports, length, clock and
+edge and its first and last flop. ``make scan-list`` writes it from the chain lists
+of the stitch and the final netlists, and ``make handoff`` refuses a package
+whose layouts give another list.
+
+Hand-off package
+----------------
+
+``make handoff HANDOFF_RUN=NAME`` packs the final layouts of both levels into
+``build/handoff``, with the views written from them and a manifest. It never
+rebuilds a layout. ``HANDOFF_BUILD`` names another build folder whose layouts
+it takes, such as that of a release checkout.
+
+==================================  ===============================================================
+file                                contents
+==================================  ===============================================================
+``exedra_npu.gds``                  layout, with each tile's GDS at its instance; the SRAM
+                                    macros are the kit's stand-ins and stay empty cells
+``exedra_npu.lef``                  abstract: outline, signal pins, the M8 and M9 supply straps as
+                                    pins, obstructions on every layer
+``exedra_npu_slow.lib``,            timing model of the block at each corner
+``exedra_npu_typical.lib``,
+``exedra_npu_fast.lib``
+``exedra_npu_clock_arrival.csv``    mean clock arrival at the spine's registers, by corner and clock
+``exedra_npu.v``                    final netlist of the top, with the tiles as ``npu_tile``
+                                    instances
+``exedra_npu_slow.spef``,           parasitics of the top; the kit holds one RC model, so all
+``exedra_npu_typical.spef``,        three are the same extraction
+``exedra_npu_fast.spef``
+``exedra_npu_func.sdc``,            constraints of each mode as read on the final layout, with
+``exedra_npu_bist.sdc``,            every port budget resolved
+``exedra_npu_shift.sdc``
+``npu_tile.lef``,                   tile abstract and timing models
+``npu_tile_slow.lib``,
+``npu_tile_typical.lib``,
+``npu_tile_fast.lib``
+``tile_budgets.csv``                per-tile budgets
+``bist_map.csv``                    BIST map
+``scan_chains.csv``                 scan chain list
+``manifest.csv``                    size and SHA-256 of every file, the run, the commit of the
+                                    layouts and the commit that wrote the views
+==================================  ===============================================================
+
+The lists are committed in ``handoff/`` with ``soc_check.txt`` and
+``pins.csv``, and each is regenerated by one make target:
+
+===============================  ===============================================================
+make target                      writes
+===============================  ===============================================================
+``make signoff``                 both levels from the sources to GDS, both whole sign-off runs
+                                 and the project's own checks (about three hours)
+``make handoff HANDOFF_RUN=11``  the package in ``build/handoff`` and ``handoff/manifest.csv``
+``make handoff-check``           ``handoff/soc_check.txt``, the port check above
+``make tile-budgets``            ``handoff/tile_budgets.csv``
+``make bist-map``                ``handoff/bist_map.csv``
+``make scan-list``               ``handoff/scan_chains.csv``
+``make pin-table``               the pin table of this note and ``handoff/pins.csv``
+``make pin-table-check``         nothing; fails when the pin table or list differs from the
+                                 package
+===============================  ===============================================================
 
 What is estimated
 -----------------
 
-Until the runs named in the note "Floorplan, clocking, power and test"
-(section Figures to be measured) report them, these figures are estimates:
+These figures rest on models that the kit does not give in full, and are
+estimates:
 
-- the block and tile outlines, cell areas and flop counts,
-- the clock insertion delay of the tile and the port path delays,
 - every delay through an SRAM, whose views are typical only and carry a 10%
   derate,
 - SRAM power, taken as 3 mW for each active 256x128 macro and 1.5 mW for each
-  128x64 macro in place of the kit's figures,
-- static drop, idle power and the BIST cycle count.
+  128x64 macro in place of the kit's figures, and so the block's power, the
+  static drop and the idle power.
