@@ -55,6 +55,7 @@ include flow/top.mk
 include formal/model.mk
 include scripts/scan.mk
 include scripts/targets.mk
+include scripts/block_idle_power.mk
 include scripts/flat_timing.mk
 include handoff/handoff.mk
 include scripts/pin_table.mk

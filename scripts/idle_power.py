@@ -22,11 +22,11 @@ class PowerError(Exception):
     pass
 
 
-def run(command, log, timeout, env=None):
+def run(command, log, timeout, env=None, cwd=ROOT):
     with open(log, "w") as stream:
         try:
             result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout,
-                                    cwd=ROOT, env=env)
+                                    cwd=cwd, env=env)
         except subprocess.TimeoutExpired:
             raise PowerError(f"{command[0]} timed out after {timeout} s, see {log}")
     if result.returncode != 0:
@@ -90,7 +90,7 @@ def bench_run(binary, test, window, work, name, seed):
     saif = work / f"{name}.saif"
     command = [str(binary), f"+test={test}", f"+period_ns={PERIOD_NS}", "+verilator+quiet",
                "+verilator+rand+reset+2", f"+verilator+seed+{seed}", f"+saif={saif}"] + window
-    log = run(command, work / f"{name}.log", timeout=3600)
+    log = run(command, work / f"{name}.log", timeout=3600, cwd=work)
     lines = [line for line in log.splitlines() if not line.startswith("- ")]
     if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in log:
         raise PowerError(f"the {name} run did not pass, see {work / f'{name}.log'}")
@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/npu_tile/func.sdc")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--views", default="build/views")
+    parser.add_argument("--source", default=".", help="checkout whose RTL, bench and cases built the netlist")
     parser.add_argument("--work", default="build/targets/idle_power")
     parser.add_argument("--out", default="build/targets/idle_power.json")
     parser.add_argument("--threads", type=int, default=4)
@@ -185,20 +186,26 @@ def main():
         for path in (args.netlist, args.spef, args.sdc):
             if not (ROOT / path).exists():
                 raise PowerError(f"{path} is missing")
-        design = json.loads((ROOT / "designs/exedra_npu.json").read_text())
-        models = [ROOT / "models/fakeram_256x128.v", ROOT / "models/fakeregfile_128x64.v",
-                  ROOT / "models/asap7_cells.v"]
-        bench = [ROOT / path for path in design["bench"]["files"]]
+        source = (ROOT / args.source).resolve()
+        design = json.loads((source / "designs/exedra_npu.json").read_text())
+        models = [source / "models/fakeram_256x128.v", source / "models/fakeregfile_128x64.v",
+                  source / "models/asap7_cells.v"]
+        bench = [source / path for path in design["bench"]["files"]]
         harness = [HARNESS / "window.sv", HARNESS / "main.cpp"]
-        rtl = [ROOT / path for path in design["files"]]
+        rtl = [source / path for path in design["files"]]
 
         # SOURCES
+        # The bench reads its cases from tests/ under the folder it runs in.
+        cases = work / "tests"
+        if cases.is_symlink() or cases.exists():
+            cases.unlink()
+        cases.symlink_to(source / "tests", target_is_directory=True)
         defined = set()
         for path in models + [HARNESS / "scan_flops.v"]:
             defined |= module_names(path.read_text())
         kit_cell_models(args.platform, defined, work / "kit_cells.v")
         gate_netlist(ROOT / args.netlist, work / "npu_tile_gates.v")
-        top_copy(ROOT / "rtl/exedra_npu.sv", args.instance, work / "exedra_npu.sv")
+        top_copy(source / "rtl/exedra_npu.sv", args.instance, work / "exedra_npu.sv")
         gate_rtl = [work / "exedra_npu.sv" if path.name == "exedra_npu.sv" else path for path in rtl]
         gate_sources = gate_rtl + models + [HARNESS / "scan_flops.v", work / "kit_cells.v",
                                             work / "npu_tile_gates.v"] + bench + harness

@@ -189,18 +189,40 @@ def ir_drop_sum(targets, tile_report, top_report):
 
 
 # IDLE POWER
-def idle_over_full(targets, power_file):
-    if not Path(power_file).exists():
-        raise ValueError(f"{power_file} is missing (run the idle power estimate first)")
-    result = json.loads(Path(power_file).read_text())
+# The target holds for the whole block at the slow corner. The typical corner
+# and the one-tile estimate are reported beside it.
+def idle_over_full(targets, block_file, tile_file):
+    if not Path(block_file).exists():
+        raise ValueError(f"{block_file} is missing (run the whole-block idle power estimate first)")
+    result = json.loads(Path(block_file).read_text())
     if "error" in result:
-        raise ValueError(f"the idle power estimate failed: {result['error']}")
-    ratio = 100.0 * result["idle_over_full"]
+        raise ValueError(f"the whole-block idle power estimate failed: {result['error']}")
+    figures = {}
+    for corner in ("slow", "typical"):
+        record = result["corners"][corner]
+        idle = record["idle"]["standard_cell_w"]
+        full = record["workload"]["standard_cell_w"]
+        if full <= 0.0:
+            raise ValueError(f"full-load standard-cell power at the {corner} corner is {full} W")
+        figures[corner] = 100.0 * idle / full
+        targets.figure(f"idle_over_full_pct_{corner}", figures[corner])
+        targets.note(f"whole block, {record['libraries']}: idle {1e3 * idle:.3f} mW, full load {1e3 * full:.3f} mW "
+                     f"of standard-cell power")
+    if Path(tile_file).exists():
+        tile = json.loads(Path(tile_file).read_text())
+        if "error" in tile:
+            targets.note(f"one tile, typical corner: the estimate failed ({tile['error']})")
+        else:
+            targets.figure("idle_over_full_pct_tile", 100.0 * tile["idle_over_full"])
+            targets.note(f"{tile['instance']} alone, typical corner: idle {1e3 * tile['idle']['total_w']:.3f} mW, "
+                         f"full load {1e3 * tile['workload']['total_w']:.3f} mW")
+    else:
+        targets.note(f"one tile, typical corner: {tile_file} is missing")
+    ratio = figures["slow"]
     targets.figure("idle_over_full_pct", ratio)
-    targets.note(f"{result['instance']}: idle {1e3 * result['idle']['total_w']:.3f} mW, "
-                 f"full load {1e3 * result['workload']['total_w']:.3f} mW of standard-cell power")
     targets.judge("idle_power", ratio <= IDLE_MAX_PCT,
-                  f"idle standard-cell power {ratio:.1f}% of full load, limit {IDLE_MAX_PCT:.0f}%")
+                  f"idle standard-cell power {ratio:.1f}% of full load for the whole block at the slow corner "
+                  f"({figures['typical']:.1f}% typical), limit {IDLE_MAX_PCT:.0f}%")
 
 
 def main():
@@ -214,7 +236,9 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="points around 62%%")
     parser.add_argument("--tile-report", default="build/signoff/npu_tile/report.json")
     parser.add_argument("--top-report", default="build/signoff/exedra_npu/report.json")
-    parser.add_argument("--idle-power", default="build/targets/idle_power.json")
+    parser.add_argument("--idle-power", default="build/targets/idle_power.json", help="one tile, typical corner")
+    parser.add_argument("--block-idle-power", default="build/block_idle_power/block_idle_power.json")
+    parser.add_argument("--only", help="comma-separated keys to judge, all by default")
     parser.add_argument("--pending", default="build/targets/pending.txt")
     args = parser.parse_args()
 
@@ -224,8 +248,14 @@ def main():
         ("tile_utilization", lambda: tile_utilization(targets, args.tile_placed_def, args.tile_def, args.lef,
                                                                       args.utilization_tolerance)),
         ("ir_drop", lambda: ir_drop_sum(targets, args.tile_report, args.top_report)),
-        ("idle_power", lambda: idle_over_full(targets, args.idle_power)),
+        ("idle_power", lambda: idle_over_full(targets, args.block_idle_power, args.idle_power)),
     ]
+    if args.only:
+        keys = args.only.split(",")
+        unknown = [key for key in keys if key not in dict(steps)]
+        if unknown:
+            parser.error(f"no target {', '.join(unknown)}")
+        steps = [(key, step) for key, step in steps if key in keys]
     for key, step in steps:
         try:
             step()

@@ -1,6 +1,13 @@
 // Activity window and tile load for the power estimate.
 module power_window;
+`ifdef VERILATOR
   import "DPI-C" function void activity_window(input int open);
+`else
+  // Other simulators start their activity file at a time given to them, and the
+  // run ends with the window when +window_finish is given.
+  function automatic void activity_window(input int open);
+  endfunction
+`endif
 
   localparam int TILES = 4;
 
@@ -13,6 +20,12 @@ module power_window;
   int cycles;
   int busy [TILES];
   int inputs [TILES];
+
+  // The tile ports exist by name in the RTL top and in its final netlist alike.
+  wire [TILES-1:0] tile_idle = {exedra_npu_tb.dut.u_tile_se.tile_idle, exedra_npu_tb.dut.u_tile_sw.tile_idle,
+                                exedra_npu_tb.dut.u_tile_ne.tile_idle, exedra_npu_tb.dut.u_tile_nw.tile_idle};
+  wire [TILES-1:0] lin_valid = {exedra_npu_tb.dut.u_tile_se.lin_valid, exedra_npu_tb.dut.u_tile_sw.lin_valid,
+                                exedra_npu_tb.dut.u_tile_ne.lin_valid, exedra_npu_tb.dut.u_tile_nw.lin_valid};
 
   initial begin
     void'($value$plusargs("window_first_event=%d", first_event));
@@ -38,14 +51,16 @@ module power_window;
       $display("WINDOW cycles %0d", cycles);
       for (int tile = 0; tile < TILES; tile++)
         $display("WINDOW tile %0d busy %0d inputs %0d", tile, busy[tile], inputs[tile]);
+      if ($test$plusargs("window_finish"))
+        $finish;
     end
 
     // TILE LOAD
     if (opened && !closed) begin
       cycles++;
       for (int tile = 0; tile < TILES; tile++) begin
-        busy[tile] += int'(!exedra_npu_tb.dut.tile_idle[tile]);
-        inputs[tile] += int'(exedra_npu_tb.dut.lin_valid[tile]);
+        busy[tile] += int'(!tile_idle[tile]);
+        inputs[tile] += int'(lin_valid[tile]);
       end
     end
   end
