@@ -277,7 +277,7 @@ ci:
 # shows.
 SIGNOFF_STEPS := flow-tile flow-top signoff-tile signoff-top checks-layout \
   scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist reset-x-bad \
-  check-macro-capture check-macro-capture-bad idle-power flat-timing targets
+  check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing targets
 SIGNOFF_TALLY := build/signoff_steps.txt
 SIGNOFF_RUN_ARGS ?= --record
 
