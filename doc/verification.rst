@@ -154,6 +154,12 @@ The last column names the rows of the design review that each run covers.
        three positions apart reach every position, which leaves masked changes
        at nearly every position of each tile. When ``ev_out_ready`` rises, the
        flushes must drain them in rising position order (flush order check).
+       Last, NE alone is cleared and given weights for input channel 2 in
+       tap 4 only, and eight events alternate between its positions 73 and
+       88 with ``ev_out_ready`` held low. The first two fill both records, so
+       the others leave masked changes at those two positions and nowhere
+       else. The first flush must take 73, and the tile must then drain to
+       idle with tallies equal to the final activations.
      - R4, R5, F4
    * - ``idle``
      - Four tiles configured and running, no input, 2,000 cycles. No
@@ -215,7 +221,12 @@ The last column names the rows of the design review that each run covers.
        NE, NW) on rectangles with origins 16 and 17, and two layers with SW and
        SE feeding NW and NE on rectangles that end at coordinate 255. Between
        them the phases pass events over every pair of tiles in both
-       directions.
+       directions. Last, NE and SW in layer 0 both feed NW in layer 1, each
+       changing eight channels per event, with every tile keeping tap 4 only,
+       so that NW sends NE's share at (20, 7) and SW's at (11, 8). Both
+       sources keep a backlog for NW's egress, so its round robin must take
+       them in turn. Up to the last event of either source, NW must not send
+       more than 6 events in a row from one of them (arbitration check).
      - none
    * - ``stop``
      - Quadrants under sustained random traffic. After 130 events, 16 events
@@ -430,6 +441,8 @@ one ISP event changed                                  multicast     tally again
 case file missing, or count changed                    chain, clear  case file missing or malformed
 watchdog set to 5 us                                   workload      watchdog
 one node of the pending-flush search stuck at 0        workload      flushed position 64 after position 80
+pending search drops positions 72 to 79 toward 88      workload      engine not idle after 60000 cycles
+round-robin pointer of NW's egress never moves         chain         28 events in a row from one source
 clock gate enable without the MAC stages               idle          corner event sent nothing
 clock gate enable without compare stage P6             idle          first ev_out event after 31 cycles
 one node of the channel serializer tree stuck          idle          event out of the expected order
@@ -528,6 +541,18 @@ Survivors of the earlier draws that the new checks kill:
 - a node of the second record's serializer tree (``idle``, wide records),
 - an accumulator write not blocked by ``test_mode`` in one tile (``bist``).
 
+Of the seven survivors of the last draw at the top level, two are killed by
+new checks, each seen to fail with the mutant applied to a copy of the RTL:
+
+- the node of NE's pending-flush search that joins positions 72 to 79 into
+  the prefix of 88 (``workload``, positions 73 and 88 alone pending). The
+  search then picks 73 and 88 at once, the index reads 89, and the tile
+  flushes that empty row again and again, so it never reads idle.
+- the round-robin pointer of NW's egress held at its reset value
+  (``chain``, two sources for NW). NE then wins every grant while it has an
+  event, and NW sends 28 events in a row from NE against at most 2 with the
+  pointer moving.
+
 The survivors now, and why no port-level check sees them:
 
 .. list-table::
@@ -537,14 +562,11 @@ The survivors now, and why no port-level check sees them:
    * - mutant
      - reason
    * - channel shift register written in the first cycle of a reset
-     - the access ends with that cycle and the reset clears the register in
-       the cycles after, so the value never outlives the reset
-   * - one node of the pending-flush search (positions 72 to 79 toward 88
-       and 104)
-     - it shows only with pending positions in 72 to 79 and at 88 or 104
-       and none between. The drain in ``workload`` holds nearly every
-       position, and a sparser drain would need about 900 patterns a tile to
-       reach every node
+     - the access ends with that cycle and the reset, which the sequencer
+       holds for at least 16 cycles, clears the register in the cycles
+       after, so the value never outlives the reset. A core reset swept over
+       every cycle of a CHAN write confirmed this on a copy of the RTL with
+       the mutant
    * - the last-sent macro read in every memory access
      - memory words are served only while the tile is stopped, when nothing
        reads the last-sent capture
@@ -555,9 +577,6 @@ The survivors now, and why no port-level check sees them:
    * - the mask macro written while ``test_mode`` is high
      - the mask content is redundant in the same way, and shows only in flush
        timing
-   * - the round-robin pointer of one tile egress held
-     - the interface note leaves the order between ingresses free, and a
-       fixed priority gives the same results
    * - the router shadow's write stage loading the low half of the grown
        bound in every cycle but the snoop
      - the access data is steady for the whole access, so the value is the
@@ -595,7 +614,8 @@ Each run prints ``FIGURE name value`` lines. The sign-off goals read
 ``workload_link_load``, ``one_layer_cycles``, ``two_layer_cycles``,
 ``hazard_slot_cycles``, ``stop_cycles``, ``stop_input_wait_cycles``,
 ``core_reset_ready_cycles``, ``core_reset_first_access_cycles``,
-``core_reset_burst_inputs``, ``clear_split`` and ``start_split``.
+``core_reset_burst_inputs``, ``chain_turn_longest_run``,
+``chain_turn_switches``, ``clear_split`` and ``start_split``.
 
 Not covered
 -----------
@@ -623,13 +643,14 @@ Not covered
   can't see it processed.
 - Saturation in layers fed by other tiles, and a tile of layer L + 1 that is
   stopped while layer L sends, are not exercised.
-- The search for the lowest pending position is checked only through a
-  drain with nearly every position pending, so a fault that needs a sparse
-  set of pending positions can pass.
-- Round robin is not checked as such. The interface note leaves the order
-  between ingresses free, and a fixed priority gives the same results at the
-  ports. Fairness is seen only through the throughput of ``workload`` and
-  the input waits of ``stop``.
+- The search for the lowest pending position is checked through a drain
+  with nearly every position pending and one with positions 73 and 88 of NE
+  alone. A fault in another node that needs its own sparse set of pending
+  positions can pass, and reaching every node would take about 900 patterns
+  a tile.
+- Round robin is checked only at NW's egress, with NE and SW as sources.
+  The other egresses and source pairs are seen only through the throughput
+  of ``workload`` and the input waits of ``stop``.
 - The credit fingerprint compares the engine with itself. A credit count
   that is wrong from the first reset on is seen only as lost throughput.
 

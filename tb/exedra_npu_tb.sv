@@ -318,6 +318,11 @@ module exedra_npu_tb;
   int drain_runs [TILES];
   int drain_position [TILES];
 
+  // Points of ev_out events in arrival order, for the arbitration check of chain
+  bit turn_on;
+  int turn_count;
+  logic [15:0] turn_point [EVENT_MAX];
+
   // WATCHED OUTPUT
   // Counts the ev_out events of one position and channel, and notes the cycle of the last.
   logic [22:0] watch_key;
@@ -434,6 +439,10 @@ module exedra_npu_tb;
       out_taken <= out_taken + 1;
       if (out_check_on)
         check_out_event(ev_out_data);
+      if (turn_on && turn_count < EVENT_MAX) begin
+        turn_point[turn_count] <= ev_out_data[31:16];
+        turn_count <= turn_count + 1;
+      end
     end
     previous_valid <= ev_out_valid;
     previous_ready <= ev_out_ready;
@@ -1312,6 +1321,15 @@ module exedra_npu_tb;
     quiesce(60000);
     drain_on = 1'b0;
     checkpoint("workload_preact1", "workload_activation1", 4'hF);
+
+    // Masked changes at NE positions 73 and 88 alone. The first flush must take 73, a
+    // lowest pending position in 72 to 79 with none up to 88, and both must drain.
+    load_case("workload_config2");
+    ready_mode = READY_HOLD;
+    send_case("workload_events2");
+    core_cycles(400);
+    ready_mode = READY_ALWAYS;
+    checkpoint("workload_preact2", "workload_activation2", 4'b0010);
   endtask
 
   // RUN: IDLE
@@ -1709,6 +1727,59 @@ module exedra_npu_tb;
     send_case("chain_events3");
     ready_mode = READY_ALWAYS;
     checkpoint("chain_preact3", "chain_activation3", 4'hF);
+
+    // NE and SW both feed NW, whose egress must take them in turn
+    load_case("chain_config4");
+    turn_count = 0;
+    turn_on = 1'b1;
+    send_case("chain_events4");
+    checkpoint("", "chain_activation4", 4'h0);
+    turn_on = 1'b0;
+    check_turns();
+  endtask
+
+  // NW turns the events of NE into ev_out events at (20, 7) and those of SW at (11, 8).
+  // While both sources wait, the round robin alternates them, so a long run of one point
+  // while the other still has events to come means that one source was passed over.
+  localparam int TURN_RUN_MAX = 6;
+  localparam logic [15:0] TURN_NE = 16'h1407;
+  localparam logic [15:0] TURN_SW = 16'h0B08;
+
+  task automatic check_turns();
+    int run;
+    int longest;
+    int last_ne;
+    int last_sw;
+    int switches;
+    last_ne = -1;
+    last_sw = -1;
+    for (int index = 0; index < turn_count; index++) begin
+      if (turn_point[index] == TURN_NE)
+        last_ne = index;
+      else if (turn_point[index] == TURN_SW)
+        last_sw = index;
+      else
+        fail($sformatf("ev_out event at %h from neither source", turn_point[index]));
+    end
+    run = 0;
+    longest = 0;
+    switches = 0;
+    for (int index = 0; index < turn_count && index <= last_ne && index <= last_sw; index++) begin
+      if (index > 0 && turn_point[index] == turn_point[index - 1]) begin
+        run++;
+      end else begin
+        run = 1;
+        switches++;
+      end
+      if (run > longest)
+        longest = run;
+    end
+    $display("FIGURE chain_turn_longest_run %0d", longest);
+    $display("FIGURE chain_turn_switches %0d", switches);
+    if (turn_count < 32)
+      fail($sformatf("NW sent only %0d events with two sources", turn_count));
+    if (longest > TURN_RUN_MAX)
+      fail($sformatf("NW sent %0d events in a row from one source while the other waited", longest));
   endtask
 
   // RUN: STOP UNDER TRAFFIC, RELOAD AND RESTART

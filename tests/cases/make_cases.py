@@ -174,10 +174,41 @@ def workload():
     events1 = [(0, event_at(rng, x, y, [0, 1], 60)) for x, y in grid]
     engine.send_all(word for _, word in events1)
     settle(engine)
-    return phase0 | {
+    phase1 = phase0 | {
         "events1": (events1, 0),
         "preact1": (readback(engine, ALL, events1), 0),
         "activation1": (activation_entries(engine, ALL), mask_of(ALL)),
+    }
+
+    # Masked changes at positions 73 and 88 of NE and nowhere else, so that the flush search
+    # must pick 73 from a lowest pending position in 72 to 79 with 88 next. Input channel 2 has
+    # weights at the centre tap only, so an event changes its own position. With ev_out held,
+    # the first two events fill both records with more channels than the output path holds,
+    # and the later ones are masked.
+    tile = engine.tiles[NE]
+    before = copy.deepcopy(tile.channels)
+    tile.clear()
+    rows = rows_of([2])
+    for row in rows:
+        tile.weights[row] = [0] * LANES
+    tile.weights[TAPS * 2 + 4] = [rng.randint(8, 24) for _ in range(LANES)]
+    tile.channels = [Channel(1, rng.randint(16, 32), 9) for _ in range(LANES)]
+    config2 = config_entries(NE, tile, rows, before=before)
+    events2 = []
+    while len(events2) < 8:
+        x, y = tile.rect.coordinates((73, 88)[len(events2) % 2])
+        word = pack_event(x, y, 2, nonzero(rng, -80, 80))
+        trial = copy.deepcopy(engine)
+        trial.send(word)
+        if len(trial.emitted[NE]) - len(engine.emitted[NE]) >= 16:
+            engine = trial
+            events2.append((0, word))
+    settle(engine)
+    return phase1 | {
+        "config2": (config2, mask_of([NE])),
+        "events2": (events2, 0),
+        "preact2": (preact_entries(engine, NE, [73, 88]), 0),
+        "activation2": (activation_entries(engine, [NE]), mask_of([NE])),
     }
 
 
@@ -658,7 +689,58 @@ def chain():
     new_rows = {SW: first_rows, SE: [], NW: [], NE: []}
     events3 = area_events(rng, 60, (222, 255), (246, 255))
     phase3 = chain_phase(rng, engine, layout, new_rows, events3, "3")
-    return phase0 | phase1 | phase2 | phase3
+    return phase0 | phase1 | phase2 | phase3 | two_sources(rng, engine)
+
+
+# NE and SW in layer 0 both feed NW in layer 1, which sends to ev_out. Every tile keeps only
+# tap 4, so an ISP event changes one position of NE or SW, and their events change only NW
+# positions 60 (from NE) and 67 (from SW), in NW's one output lane. Each ISP event changes
+# eight channels, so both sources keep a backlog for NW's egress, whose round robin must
+# then take them in turn.
+SOURCE_POINTS = {NE: (20, 7), SW: (11, 8)}
+SOURCE_LANES = list(range(8))
+SINK_LANE = 5
+
+
+def two_sources(rng, engine):
+    layout = {NE: (0, Rect(16, 0, 4, 8)), SW: (0, Rect(0, 8, 4, 8)), NW: (1, Rect(8, 4, 4, 8)),
+              SE: (0, Rect(16, 8, 4, 8))}
+    before = {index: copy.deepcopy(engine.tiles[index].channels) for index in ALL}
+    config = []
+    for index, (layer, rect) in layout.items():
+        tile = engine.tiles[index]
+        tile.layer, tile.rect, tile.run = layer, rect, index != SE
+        tile.clear()
+        tile.channels = [Channel() for _ in range(LANES)]
+        rows = []
+        if index in SOURCE_POINTS:
+            rows = rows_of([0])
+            for row in rows:
+                tile.weights[row] = [0] * LANES
+            tile.weights[4] = [rng.randint(16, 40) if lane in SOURCE_LANES else 0 for lane in range(LANES)]
+            for lane in SOURCE_LANES:
+                tile.channels[lane] = Channel(1, rng.randint(24, 40), 9)
+        if index == NW:
+            rows = rows_of(SOURCE_LANES)
+            for row in rows:
+                tile.weights[row] = [0] * LANES
+            for channel in SOURCE_LANES:
+                tile.weights[TAPS * channel + 4][SINK_LANE] = rng.randint(1, 3)
+            tile.channels[SINK_LANE] = Channel(1, 16, 10)
+        config += config_entries(index, tile, rows, before=before[index])
+    events = []
+    for number in range(24):
+        x, y = SOURCE_POINTS[(NE, SW)[number % 2]]
+        events.append((0, pack_event(x, y, 0, (40, -30)[(number // 2) % 2])))
+    start = [len(stream) for stream in engine.emitted]
+    engine.send_all(word for _, word in events)
+    settle(engine)
+    assert len(engine.emitted[NW]) > start[NW] + 100, "NW sends too little to show the arbitration"
+    return {
+        "config4": (config, mask_of([NE, SW, NW])),
+        "events4": (events, 0),
+        "activation4": (activation_entries(engine, [NW]), mask_of([NW])),
+    }
 
 
 def area_events(rng, count, x_range, y_range):
