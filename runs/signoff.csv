@@ -1,5 +1,7 @@
 name,figure,value
 exedra_npu,bench_bist_cycles,2567
+exedra_npu,bench_chain_turn_longest_run,2
+exedra_npu,bench_chain_turn_switches,45
 exedra_npu,bench_clear_split,1
 exedra_npu,bench_core_reset_burst_inputs,18
 exedra_npu,bench_core_reset_first_access_cycles,74
@@ -31,6 +33,8 @@ exedra_npu,synth_cells,8708
 exedra_npu,timed_endpoints,20338
 exedra_npu,wire_length_um,238118
 npu_tile,bench_bist_cycles,2567
+npu_tile,bench_chain_turn_longest_run,2
+npu_tile,bench_chain_turn_switches,45
 npu_tile,bench_clear_split,1
 npu_tile,bench_core_reset_burst_inputs,18
 npu_tile,bench_core_reset_first_access_cycles,74
