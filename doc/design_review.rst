@@ -6,8 +6,9 @@ finding is a concrete case worked through the plan, and only faults that a
 failing case shows are kept. Rows R1 to R12 are that review. Rows S1 to S5 are
 a second round on the reset, stop, bridge, event port and BIST behaviour of the
 fixed plan. Rows F1 to F4 were found while deriving the sizes and budgets in the
-note "Floorplan, clocking, power and test". Testbench runs are named as the
-testbench names them (``+test=NAME``).
+note "Floorplan, clocking, power and test". Rows C1 to C6 were found while
+reading the whole sign-off runs of run 10 and closing both levels in run 11.
+Testbench runs are named as the testbench names them (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,58 @@ testbench names them (``+test=NAME``).
        writes it back, within the 16 cycles allowed for an access.
      - run ``workload`` (weights loaded word by word, results against the
        reference model)
+   * - C1
+     - After any reset, scan chains that end on data flops without reset drive
+       unknown values on ``scan_out`` in functional operation: 4 tile chains
+       and, at the top, 20 of the 72 scan outputs (run 10 netlists).
+     - medium
+     - The scan stitch ends every chain of both levels on a flop that reset
+       sets, chosen for setup slack near the chain's end, and never on a
+       synchronizer stage. No RTL change.
+     - ``make reset-x-tile reset-x-top-netlist`` (every output port of both
+       final netlists), run 11
+   * - C2
+     - With every output checked, ``ev_out_data`` is unknown after reset (the
+       head register had no reset and loaded unknown upstream data while
+       empty), and ``ahb_hrdata`` takes an unknown word from a transfer
+       refused while the core is in reset.
+     - low
+     - The head register resets to 0 and loads only when the head takes an
+       event. ``ahb_hrdata`` loads only at the end of an OKAY transfer. Both
+       are stated in the interface note.
+     - testbench checks of ``ev_out_data`` while ``ev_out_valid`` is low and
+       of HRDATA under ERROR and wait states (all runs),
+       ``make reset-x reset-x-top-netlist``
+   * - C3
+     - Idle power was measured on one tile at the typical corner, while the
+       target holds for the whole engine at SS 0.63 V 100 C, where leakage is
+       about ten times higher and the spine's clock is not gated.
+     - medium
+     - Idle over full-load standard-cell power is measured for the whole
+       block at the slow corner from the top's final netlist and parasitics.
+       It is 4.9% (3.2% typical). The ungated spine registers and leakage
+       at 100 C give most of the idle figure.
+     - ``make block-idle-power targets``, run 11
+   * - C4
+     - Nothing showed that the top keeps to the 300 ps that each tile port is
+       given outside the tile, on all four copies.
+     - medium
+     - A table of every tile instance, port group and mode, from flat timing
+       on extracted parasitics, gives the top side's delay against the budget.
+     - ``make tile-budgets`` (handoff/tile_budgets.csv), run 11
+   * - C5
+     - A small netlist change (the new chain ends) moved the tile's slack
+       after the clock tree from -3.4 to -34.5 ps, and the routed tile ended
+       at -0.2 ps. The router's repair stops on a miss of over 4% of the
+       period at its default price of period.
+     - medium
+     - The tile's repairs price period at 10% of area and close every end
+       within reach. The routed tile then read +3.5 ps in the flow and
+       +9.3 ps at sign-off.
+     - CI's tile flow (negative slack fails), run 11
+   * - C6
+     - The README named one run and commit beside figures of layouts that had
+       only partial runs.
+     - low
+     - Every figure names the whole run and commit that gave it.
+     - README, runs/11_closure.rst

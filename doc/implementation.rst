@@ -327,8 +327,16 @@ When a tile has nothing queued, in flight or owed, every enable term is 0 and
 its root gate closes. What stays clocked is the ungated branch (about 300 flops,
 2% of the flops in a tile, estimate), the trunk and the tile roots, the
 ungated link registers of the router and the ``hclk`` side. Idle standard-cell power is then
-that clock load with the leakage, which we expect at a few percent of full load
-against the limit of 15% (estimate).
+that clock load with the leakage, which we expected at a few percent of full load
+against the limit of 15%.
+
+Measured for the whole block at the slow corner (run 11, from the top's final
+netlist with the tile's on each copy and gate-level activity of the bench's
+throughput and idle windows), idle is 4.85% of full load (12.87 of 265.07 mW)
+and 3.16% at the typical corner. In idle 2,462 of the spine's 2,672 flops are
+still clocked, and leakage at SS 100 C is about ten times that at the typical
+corner, so these
+two give most of the idle figure.
 
 Scan
 ----
@@ -401,7 +409,8 @@ tile and event port paths                300 ps       see above        sign-off 
 static drop                              0.8%, 2.2%                    sign-off ``ir`` at both levels,
                                                                        sum of both levels
 idle standard-cell power                 15%          a few percent    testbench runs ``idle`` and
-                                                                       ``workload`` on the final netlist
+                                                      (4.85% at SS,    ``workload`` on the final netlists
+                                                      run 11)
 BIST cycles                              4,000        2,570            testbench run ``bist``
 scan chain length                        800          880 at 16        tile scan stitch, chain check,
                                                       chains           shift simulation
