@@ -335,8 +335,7 @@ netlist with the tile's on each copy and gate-level activity of the bench's
 throughput and idle windows), idle is 4.85% of full load (12.87 of 265.07 mW)
 and 3.16% at the typical corner. In idle 2,462 of the spine's 2,672 flops are
 still clocked, and leakage at SS 100 C is about ten times that at the typical
-corner, so these
-two give most of the idle figure.
+corner, so these two give most of the idle figure.
 
 Scan
 ----
