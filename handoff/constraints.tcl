@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow top setup.tcl]
 
 # Each mode's constraints are written as the router reads them on the final
-# layout, so the SoC needs neither the sourced files nor the budget helper.
+# layout, so the SoC needs neither the sourced files nor the sign-off budget procedures.
 # The reference pin of each port budget is the register nearest the mean
 # clock arrival at the slow corner, where sign-off finds it too.
 read_db $::env(SDC_DB)
