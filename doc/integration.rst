@@ -10,11 +10,11 @@ signals up to M7 and uses M8 and M9 for its power grid alone. Its abstract
 blocks M1 to M9 over the whole outline, so no SoC wire may cross it. Ports
 and registers are given in the note "Interface of exedra-npu".
 
-The block is not signed off yet. Each figure below names its run. Run 10
-(recorded at commit 6979852) gave what is measured so far. Run 11 rebuilds
-both levels from a clean checkout of commit 70a2efa and makes a whole
-sign-off run of each (``make signoff``). Its layouts exist, and the package
-described here was built from them, but its sign-off has not reported yet.
+Both levels are signed off in run 11, which built them from an empty build
+folder, the tile at commit 1154ae7 and the top at commit dc6d2cb with the
+same tile inputs. The whole sign-off run of each level ended SIGNOFF PASS, and
+the package described here was built from those layouts. Every figure below
+is run 11's.
 
 Outline and pins
 ----------------
@@ -23,11 +23,10 @@ The floorplan stage derives the outline afresh in every run. The die is two
 tile widths plus the spine column, whose width follows the synthesized area
 of the spine's centre units on a 0.432 um grid. The height is the south strip
 for the pins, two tile heights and the 4.344 um channel between the north and
-south tiles. The note "Top floorplan" (section Outline) gives the rules. In
-run 10 the die was 495.072 x 447.120 um. In run 11 the spine synthesized
-slightly smaller, its column came out one grid step narrower, and the die is
-0.432 um narrower. Both keep the die area goal set at RTL freeze (at most
-221,357 um2).
+south tiles. The note "Top floorplan" (section Outline) gives the rules.
+Run 11's die is 495.072 x 447.120 um, as in run 10, and keeps the die area
+goal set at RTL freeze (at most 221,357 um2). A spine that synthesizes one
+grid step smaller makes the die 0.432 um narrower.
 
 The pins are placed in groups from west to east with ``core_clk`` on the
 spine's centre line, so their x positions move with the die width. The SoC
@@ -50,8 +49,7 @@ The SoC feeds the grid from 16 um bumps on M9. They stand on a 20 um grid,
 in a checkerboard centred on the die, with VDD where both the column and the
 row index are even and VSS where both are odd. Each rail therefore has a bump
 every 40 um in x and y. On run 11's die that gives 24 columns from x =
-17.32 um and 22 rows from y = 13.56 um, 132 bumps of each rail. In run 10 the
-columns started at x = 17.54 um.
+17.54 um and 22 rows from y = 13.56 um, 132 bumps of each rail.
 
 ======  ===================================================  ===============================
 layer   shape                                                joined to
@@ -75,25 +73,22 @@ which the drop is checked). The tile takes 0.8% and the top 2.2%, and the two
 drops add, so the project's own check sums them. The note "Floorplan,
 clocking, power and test" (section Power and IR drop) derives the split.
 
-=================================  ======  ============================  ==========================================
-figure                             limit   value                         run
-=================================  ======  ============================  ==========================================
-tile drop, VDD and VSS             0.8%    0.36%, 0.30%                  run 10, whole tile sign-off run
-top drop, VDD and VSS              2.2%    1.62% (11.4 mV), 1.61%        run 10, partial sign-off runs on the final
-                                           (11.3 mV)                     top layout
-sum of both levels, VDD and VSS    3%      1.98%, 1.91%                  run 10
-tile power                                 61.6 mW                       run 10, whole tile sign-off run
-block power                                252.8 mW, 246.4 mW of it in   run 10, whole top run on the layout before
-                                           the four tiles                the final one
-=================================  ======  ============================  ==========================================
+=================================  ======  ==========================================
+figure                             limit   value
+=================================  ======  ==========================================
+tile drop, VDD and VSS             0.8%    0.36%, 0.30%
+top drop, VDD and VSS              2.2%    1.62% (11.4 mV), 1.61% (11.3 mV)
+sum of both levels, VDD and VSS    3%      1.98%, 1.91%
+tile power                                 61.6 mW
+block power                                252.7 mW, 246.5 mW of it in the four tiles
+=================================  ======  ==========================================
 
-The top figures are those of run 10's partial runs, because no whole top run
-was made on its final layout. Run 11's whole top run replaces the top drop
-and the sums when it reports. The worst VDD drop lay in ``u_tile_nw`` and the
-worst VSS drop in ``u_tile_se``. The block draws about 360 mA at 0.7 V, or
-2.7 mA a bump. The power figures rest on the specified SRAM power (3 mW for
-each active 256x128 macro, 1.5 mW for each 128x64 macro), so they and the
-drop are estimates.
+The worst VDD drop lies in ``u_tile_nw`` and the worst VSS drop in
+``u_tile_se``. The block draws about 360 mA at 0.7 V, or 2.7 mA a bump. In
+idle the whole block draws 4.85% of its full-load power at the slow corner
+and 3.16% at the typical one. The power figures rest on the specified SRAM
+power (3 mW for each active 256x128 macro, 1.5 mW for each 128x64 macro), so
+they and the drop are estimates.
 
 Instantiation
 -------------
@@ -199,11 +194,13 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's port registers.
 The package lists that arrival for each corner and clock
-(``exedra_npu_clock_arrival.csv``). In run 11's package it is 453.4 ps for
-``core_clk`` and 476.2 ps for ``hclk`` at the slow corner, and 273.6 and
-278.2 ps at the fast corner. The timing model does not carry it, so the SoC
+(``exedra_npu_clock_arrival.csv``). In run 11's package it is 462.4 ps for
+``core_clk`` and 453.7 ps for ``hclk`` at the slow corner, and 270.6 and
+270.0 ps at the fast corner. The timing model does not carry it, so the SoC
 must clock its registers on these ports that much after the block's clock
-pins, as for any block with its own clock tree.
+pins, as for any block with its own clock tree. At sign-off every port
+register's clock lay within 13.6 ps of the mean on ``core_clk`` and 13.8 ps
+on ``hclk`` at the slow corner.
 
 ========================================  ============  ===========  ============  ==========
 ports                                     modes         input delay  output delay  clock
@@ -237,19 +234,19 @@ timing session for each mode, with the SoC's port registers clocked at the
 block's mean clock arrival. It refuses a package that differs from its
 manifest. ``make handoff-check-bad`` asks the event streams for a whole core
 period outside, and must fail. On run 11's package (layouts of commit
-70a2efa) the check gave, in ps at the worst port of each group:
+dc6d2cb) the check gave, in ps at the worst port of each group:
 
 =====  ====================  =====  ======  ============  ==========
 mode   group                 ports  budget  setup slack   hold slack
 =====  ====================  =====  ======  ============  ==========
-func   event inputs          34     300     48.8          63.3
-func   event outputs         34     300     128.8         115.1
-func   bus inputs            61     1,100   804.0         63.9
-func   bus outputs           34     1,100   885.4         176.7
-shift  core inputs           108    4,000   3,348.7       63.3
-shift  core outputs          105    4,000   5,256.4       115.1
-shift  bus inputs            62     4,000   5,154.0       63.9
-shift  bus outputs           35     4,000   5,235.4       176.7
+func   event inputs          34     300     57.4          67.8
+func   event outputs         34     300     142.8         105.7
+func   bus inputs            61     1,100   709.5         73.5
+func   bus outputs           34     1,100   908.9         171.7
+shift  core inputs           108    4,000   2,978.7       67.8
+shift  core outputs          105    4,000   5,294.5       105.7
+shift  bus inputs            62     4,000   5,059.5       73.5
+shift  bus outputs           35     4,000   5,258.9       171.7
 =====  ====================  =====  ======  ============  ==========
 
 BIST gives the same figures as func. The worst setup port is ``ev_out_ready``
@@ -266,8 +263,9 @@ mission constraints without their driving cells. Otherwise the driver of the
 clock port would be counted into every arc. The mission constraints hold no
 test pin, so one model serves every mode. Inside the block each tile is timed
 by its own views, and the flat timing check of the project covers the paths
-across both levels (run 10: setup +2.3 ps and hold +12.1 ps, the worst of
-every mode).
+across both levels. In run 11 sign-off met setup with +9.3 ps and hold with
++17.6 ps in the tile and +32.2 ps and +10.9 ps in the top, and flat timing
+met with +4.4 ps and +8.5 ps, each the worst of every mode and corner.
 
 Each tile has 300 ps outside it on every port in func and BIST and 4 ns in
 shift, counted from its own mean clock arrival. Tile inputs are taken as
@@ -277,40 +275,54 @@ Tile budgets
 ------------
 
 ``tile_budgets.csv`` gives, for each tile, port group and mode, how much of
-the tile's budget the top uses. The figures come from flat timing of run 10's
+the tile's budget the top uses. The figures come from flat timing of the
 layouts on their extracted parasitics, setup at the slow corner and hold at
 the fast one, counted in the tile's own terms. A negative margin is a group
-whose top side breaks the tile's budget. Across the four tiles, in func and
-BIST:
+whose top side breaks the tile's budget.
 
-==========================  ====================================  ==============  ================
-group                       tile ports                            setup margin    hold margin
-==========================  ====================================  ==============  ================
-link input                  ``lin_valid``, ``lin_data``           +68.8 ps        +24.8 ps
-link output, in             ``lout_credit``                       +75.7 ps        +44.6 ps
-link output, out            ``lout_valid``, ``lout_data``,        +133.8 ps       +15.2 ps
-                            ``lin_credit``
-configuration, in           ``cfg_req``, ``cfg_we``,              +38.7 ps        +38.0 ps
-                            ``cfg_addr``, ``cfg_wdata``
-configuration, out          ``cfg_ack``, ``cfg_err``,             +201.9 ps       -0.2 ps (NW)
-                            ``cfg_rdata``, ``tile_idle``
-BIST, in                    ``bist_start``                        +108.9 ps       +40.7 ps
-BIST, out                   ``bist_done``, ``bist_fail``          +236.7 ps       -0.2 ps (NW)
-reset                       ``rst_n``                             +100.1 ps       +46.4 ps
-scan, in                    ``scan_in``                           -4.1 ps (NE)    +44.0 ps
-scan, out                   ``scan_out``                          -47.9 ps (NW)   +76.9 ps
-==========================  ====================================  ==============  ================
+.. note::
 
-Every functional group keeps its 300 ps with at least 38.7 ps to spare at
-setup. Two outputs of the NW tile (``cfg_rdata[2]`` and ``bist_fail``) are
-0.2 ps short of their hold budget. The tile scan ports use up to 47.9 ps more
-than 300 ps, at speed, where they carry no function. In shift the functional
-groups keep at least 3.7 ns of the 4 ns. The top's own 4 ns sits outside the
-block's pins, and the top's wires to the tiles come on top of it, so
-``scan_en`` (0.85 ns), ``bist_mode`` (0.52 ns) and ``scan_out`` (0.25 ns)
-exceed the tile's 4 ns. The 10 ns shift period covers that, and flat timing
-meets setup and hold in every mode. Each tile's clock root lies within 0.3 ps
-of the mean of the four.
+   Run 11's table is the one in ``handoff/tile_budgets.csv``, written by
+   ``make tile-budgets`` from run 11's layouts. The summary below is still
+   that of an intermediate build at commit 70a2efa (die 494.640 um wide),
+   whose layouts are not run 11's, so it shows the pattern but not run 11's
+   values.
+
+Across the four tiles, with the tile of a negative margin in parentheses, the
+intermediate build gave:
+
+==================  ==============================  =============  ==============  =============
+group               tile ports                      setup, func    setup, shift    hold
+                                                    and BIST
+==================  ==============================  =============  ==============  =============
+link input          ``lin_valid``, ``lin_data``     +31.1 ps       +3,731.1 ps     +54.8 ps
+link output, in     ``lout_credit``                 +93.5 ps       +3,793.5 ps     +56.9 ps
+link output, out    ``lout_valid``, ``lout_data``,  +11.5 ps       +3,711.5 ps     -10.2 ps (SE)
+                    ``lin_credit``
+configuration, in   ``cfg_req``, ``cfg_we``,        +9.5 ps        +3,709.5 ps     +61.6 ps
+                    ``cfg_addr``, ``cfg_wdata``
+configuration, out  ``cfg_ack``, ``cfg_err``,       +120.6 ps      +3,820.6 ps     -31.2 ps (NE)
+                    ``cfg_rdata``, ``tile_idle``
+BIST, in            ``bist_start``, ``bist_mode``   +17.9 ps       -477.6 ps (NE)  +72.8 ps
+BIST, out           ``bist_done``, ``bist_fail``    +173.9 ps      +3,873.9 ps     -23.8 ps (NE)
+test, in            ``scan_in``, ``scan_en``,       -63.4 ps (NW)  -844.8 ps (NE)  +60.6 ps
+                    ``test_mode``
+test, out           ``scan_out``                    -71.2 ps (NW)  -271.2 ps (NW)  +58.6 ps
+reset               ``rst_n``                       +97.7 ps       +3,797.7 ps     +70.2 ps
+==================  ==============================  =============  ==============  =============
+
+Every functional group kept its 300 ps at setup, with 9.5 ps to spare at
+the least. Three groups of outputs fell short of their hold budget, by up to
+31.2 ps on ``cfg_rdata[1]`` of the NE tile. The test pins exceed their budget
+because they pass straight to the top's own ports, and the top's 4 ns
+outside the block counts on top of the tile's budget. In shift ``scan_en``
+into the tiles exceeded the tile's 4 ns by up to 0.84 ns, ``bist_mode`` by
+up to 0.48 ns and ``scan_out`` by up to 0.27 ns. At speed ``scan_out`` was
+up to 71 ps over, where the scan ports have no function. The 10 ns shift
+period covers the excess, and in run 11 flat timing of the same paths meets
+with 2.99 ns to spare in shift. Flat timing meets setup and hold in every
+mode, so the paths behind the hold shortfalls meet as well. Each tile's clock
+root lay within 1.4 ps of the mean of the four.
 
 BIST map
 --------
@@ -325,7 +337,7 @@ Memory BIST runs March C- on all 116 macros at once. The sequence is:
 5. Drive ``bist_mode`` low, reload the weights and clear every tile.
 
 A pass takes 2,567 core cycles against the 4,000 of the specification (bench
-run ``bist``, run 10), and BIST_STATUS gives the count in bits 31 to 16. While
+run ``bist``, run 11), and BIST_STATUS gives the count in bits 31 to 16. While
 ``bist_mode`` is high ``ev_in_ready`` stays low, and CTRL and every "stopped"
 word of a tile get ERROR.
 
@@ -371,26 +383,26 @@ uses the same bit as ``scan_in``. Each chain holds at most 800 flops of one
 clock domain.
 
 ====================  ==============  ============  =========================
-``scan_in`` bits      owner           clock         flops a chain (run 10)
+``scan_in`` bits      owner           clock         flops a chain
 ====================  ==============  ============  =========================
 0 to 15               ``u_tile_nw``   ``core_clk``  795
 16 to 31              ``u_tile_ne``   ``core_clk``  795
 32 to 47              ``u_tile_sw``   ``core_clk``  795
 48 to 63              ``u_tile_se``   ``core_clk``  795
-64 to 70              spine           ``core_clk``  365 or 366
+64 to 70              spine           ``core_clk``  364 to 366
 71                    spine           ``hclk``      113
 ====================  ==============  ============  =========================
 
 A tile holds 12,720 flops, all of them scanned, so its 16 chains leave 80
-places free. Run 11's stitch ends every chain on a flop that reset sets, so
-that no scan output is unknown after reset, and gives the spine chains 364
-to 366 flops.
+places free. Every chain ends on a flop that reset sets, so every scan output
+is known after reset. The four-state check of both final netlists confirms
+this.
 
 In scan test ``test_mode`` is 1 and ``scan_en`` is 1 while shifting. Both
 clocks shift at up to 100 MHz from one source. The kit's scan flop has only
-an inverted output, so a chain may invert the data it shifts. In run 10 every
-chain of odd length inverts and chain 70 (366 flops) does not. The shift
-simulation of every chain passed at both levels in run 10
+an inverted output, so a chain may invert the data it shifts. Every chain of
+odd length inverts, and chains 65, 69 and 70 (366, 364 and 366 flops) do not.
+The shift simulation of every chain passed at both levels
 (``make scan-shift-tile scan-shift-top``).
 
 ``scan_chains.csv`` lists every chain of the block, and the tile's own 16
