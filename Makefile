@@ -57,6 +57,7 @@ include scripts/scan.mk
 include scripts/targets.mk
 include scripts/block_idle_power.mk
 include scripts/flat_timing.mk
+include scripts/tile_budgets.mk
 include handoff/handoff.mk
 include scripts/pin_table.mk
 
