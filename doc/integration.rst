@@ -280,49 +280,41 @@ layouts on their extracted parasitics, setup at the slow corner and hold at
 the fast one, counted in the tile's own terms. A negative margin is a group
 whose top side breaks the tile's budget.
 
-.. note::
-
-   Run 11's table is the one in ``handoff/tile_budgets.csv``, written by
-   ``make tile-budgets`` from run 11's layouts. The summary below is still
-   that of an intermediate build at commit 70a2efa (die 494.640 um wide),
-   whose layouts are not run 11's, so it shows the pattern but not run 11's
-   values.
-
-Across the four tiles, with the tile of a negative margin in parentheses, the
-intermediate build gave:
+Across the four tiles, with the tile of a negative margin in parentheses,
+run 11 gave:
 
 ==================  ==============================  =============  ==============  =============
 group               tile ports                      setup, func    setup, shift    hold
                                                     and BIST
 ==================  ==============================  =============  ==============  =============
-link input          ``lin_valid``, ``lin_data``     +31.1 ps       +3,731.1 ps     +54.8 ps
-link output, in     ``lout_credit``                 +93.5 ps       +3,793.5 ps     +56.9 ps
-link output, out    ``lout_valid``, ``lout_data``,  +11.5 ps       +3,711.5 ps     -10.2 ps (SE)
+link input          ``lin_valid``, ``lin_data``     -11.0 ps (SE)  +3,689.0 ps     +59.2 ps
+link output, in     ``lout_credit``                 +88.4 ps       +3,788.4 ps     +68.0 ps
+link output, out    ``lout_valid``, ``lout_data``,  +54.4 ps       +3,754.4 ps     -43.2 ps (SW)
                     ``lin_credit``
-configuration, in   ``cfg_req``, ``cfg_we``,        +9.5 ps        +3,709.5 ps     +61.6 ps
+configuration, in   ``cfg_req``, ``cfg_we``,        -3.8 ps (NW)   +3,696.2 ps     +64.8 ps
                     ``cfg_addr``, ``cfg_wdata``
-configuration, out  ``cfg_ack``, ``cfg_err``,       +120.6 ps      +3,820.6 ps     -31.2 ps (NE)
+configuration, out  ``cfg_ack``, ``cfg_err``,       +147.3 ps      +3,847.3 ps     -27.9 ps (SE)
                     ``cfg_rdata``, ``tile_idle``
-BIST, in            ``bist_start``, ``bist_mode``   +17.9 ps       -477.6 ps (NE)  +72.8 ps
-BIST, out           ``bist_done``, ``bist_fail``    +173.9 ps      +3,873.9 ps     -23.8 ps (NE)
-test, in            ``scan_in``, ``scan_en``,       -63.4 ps (NW)  -844.8 ps (NE)  +60.6 ps
+BIST, in            ``bist_start``, ``bist_mode``   -31.0 ps (SW)  -552.7 ps (NE)  +81.2 ps
+BIST, out           ``bist_done``, ``bist_fail``    +204.4 ps      +3,904.4 ps     -24.1 ps (SE)
+test, in            ``scan_in``, ``scan_en``,       -50.7 ps (SW)  -397.9 ps (NE)  +73.5 ps
                     ``test_mode``
-test, out           ``scan_out``                    -71.2 ps (NW)  -271.2 ps (NW)  +58.6 ps
-reset               ``rst_n``                       +97.7 ps       +3,797.7 ps     +70.2 ps
+test, out           ``scan_out``                    -23.4 ps (NW)  -223.4 ps (NW)  +63.6 ps
+reset               ``rst_n``                       +74.2 ps       +3,774.2 ps     +71.7 ps
 ==================  ==============================  =============  ==============  =============
 
-Every functional group kept its 300 ps at setup, with 9.5 ps to spare at
-the least. Three groups of outputs fell short of their hold budget, by up to
-31.2 ps on ``cfg_rdata[1]`` of the NE tile. The test pins exceed their budget
-because they pass straight to the top's own ports, and the top's 4 ns
-outside the block counts on top of the tile's budget. In shift ``scan_en``
-into the tiles exceeded the tile's 4 ns by up to 0.84 ns, ``bist_mode`` by
-up to 0.48 ns and ``scan_out`` by up to 0.27 ns. At speed ``scan_out`` was
-up to 71 ps over, where the scan ports have no function. The 10 ns shift
-period covers the excess, and in run 11 flat timing of the same paths meets
-with 2.99 ns to spare in shift. Flat timing meets setup and hold in every
-mode, so the paths behind the hold shortfalls meet as well. Each tile's clock
-root lay within 1.4 ps of the mean of the four.
+72 of the 120 timed rows exceed their budget, so the split between the tile
+and the top does not hold yet. At speed the top takes up to 31.0 ps more
+than the 300 ps it gives each tile input, on link, configuration and BIST
+inputs. Tile outputs fall short of their hold budget by up to 43.2 ps,
+because the spine's capture registers are clocked after the tile's
+reference register. In shift the test and mode pins pass straight between
+the top's ports and the tiles, so the top's own 4 ns outside the block
+counts on top of the tile's 4 ns (``bist_mode`` 0.55 ns over, ``scan_en``
+0.40 ns, ``scan_out`` 0.22 ns). The scan ports have no function at speed.
+Flat timing across both levels meets setup and hold in every mode (run 11),
+so the paths themselves meet and only the budgets do not nest. Each row
+stays open until the tile's budgets are rederived with the top's share.
 
 BIST map
 --------
