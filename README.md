@@ -31,7 +31,7 @@ records, and runs/signoff.csv the recorded figures.
 | core clock, tile, all modes and corners | 678 ps (1.475 GHz), hold 8 ps | setup +9.3 ps, hold +17.6 ps | run 11, tile sign-off |
 | core clock, top, all modes and corners | 678 ps, hold 8 ps | setup +32.2 ps, hold +10.9 ps; port skew 13.6 ps (bar 33.9 ps) | run 11, top sign-off |
 | flat timing across both levels | every mode, SS and FF | setup +4.4 ps, hold +8.5 ps in every mode (6 sessions) | make flat-timing, run 11 |
-| per-tile budgets | 300 ps outside each tile port at speed, 4 ns in shift | not held: 72 of 120 rows over (inputs at speed up to 31 ps, output hold up to 43 ps, test and mode pins in shift up to 0.55 ns); flat timing of the same paths meets | make tile-budgets, run 11; signoff/pending | make tile-budgets, run 11 |
+| per-tile budgets | 300 ps outside each tile port at speed, 4 ns in shift | not held: 72 of 120 rows over (inputs at speed up to 31 ps, output hold up to 43 ps, test and mode pins in shift up to 0.55 ns); flat timing of the same paths meets | make tile-budgets, run 11; signoff/pending |
 | input deltas retired per tile | at most 9.0 cycles | 9.00 | bench run workload |
 | tile output to another tile's input | at most 6 cycles | 5 | bench run latency |
 | BIST of all 116 macros | at most 4,000 cycles | 2,567, each result read over AHB-Lite | bench run bist |
