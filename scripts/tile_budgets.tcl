@@ -123,7 +123,7 @@ stage "parasitics read"
 # The budgets count from a register clock pin once the tree is declared built.
 # Sign-off reads each level's macros from LEF, so neither the tile's SRAMs nor,
 # at the top, the tiles' own registers count in the mean arrival there. Here
-# they would, so while the SDC is read its helper is shown only the registers
+# they would, so while the SDC is read its budget procedure is shown only the registers
 # that sign-off sees, and in the tile session only the pin that the tile's
 # sign-off took, since every figure here counts from that pin.
 set clock_tree_built 1
