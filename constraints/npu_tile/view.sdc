@@ -1,7 +1,8 @@
 # TIMING MODEL
 # The tile's timing views serve every mode of the top, so no test pin is held
 # here. The top's own case analysis then turns off the arcs that a mode does not
-# use, and the test pins get the budget of every other tile input.
+# use, and the test pins get the specification's 300 ps, like the tile inputs
+# whose top side is shortest.
 source [file join [file dirname [info script]] mission.sdc]
 
 set test_inputs [get_ports {bist_mode test_mode scan_en}]
