@@ -273,12 +273,12 @@ ci:
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, a whole sign-off run at each, and the
 # project's own scripts for the targets that sign-off does not measure. It runs
-# outside CI for about three hours, one step at a time because the whole runs
+# outside CI for about three and a half hours, one step at a time because the whole runs
 # need most of the memory, and goes on past a failed step so that every miss
 # shows.
 SIGNOFF_STEPS := flow-tile flow-top signoff-tile signoff-top checks-layout \
   scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist reset-x-bad \
-  check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing targets
+  check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing targets tile-budgets
 SIGNOFF_TALLY := build/signoff_steps.txt
 SIGNOFF_RUN_ARGS ?= --record
 
