@@ -240,9 +240,10 @@ ci-lane-layout:
 	wait; \
 	$(call ci_step,checks-layout,$(if $(TILE_LAYOUT_DEF)$(TOP_LAYOUT_DEF),,nothing is placed yet))
 
+# The tile's early check ends the top lane, which is the shorter one after the
+# tile flow (about 10 minutes against 14 for the tile's layout checks, CI of 02c7e80).
 ci-lane-tile-layout:
-	@$(call ci_step,early-tile) \
-	$(call ci_step,layout-tile,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
+	@$(call ci_step,layout-tile,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
 	$(call ci_step,check-macro-capture) \
 	$(call ci_step,check-macro-capture-bad) \
 	$(call ci_step,equiv-tile)
@@ -251,7 +252,8 @@ ci-lane-top-layout:
 	@$(call ci_step,flow-top,$(if $(TOP_FLOW),,the top flow defines no stage yet)) \
 	$(call ci_step,early-top) \
 	$(call ci_step,layout-top,$(if $(TOP_LAYOUT_DEF),,the top is not placed yet)) \
-	$(call ci_step,equiv-top)
+	$(call ci_step,equiv-top) \
+	$(call ci_step,early-tile)
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); touch $(CI_DIR)/tally; start=$$(date +%s); \
