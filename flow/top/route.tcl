@@ -23,24 +23,42 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/8_route_drc.rpt \
   -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
 
-# POST-ROUTE HOLD
-# The delayed hclk tree leaves its bus inputs a few picoseconds short of hold
-# on extracted wires, where the global routes showed none. Hold is repaired
-# once more on extracted wires, to a margin that covers the few picoseconds
-# by which sign-off's extraction reads worse, and the new cells are routed
-# incrementally.
-if {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]} {
-  write_spef $top_dir/8_route_hold.spef
-  read_spef $top_dir/8_route_hold.spef
-  if {[worst_slack -min] < $routed_hold_margin} {
-    puts [format "route: hold WNS %.1f ps after routing, repairing" [worst_slack -min]]
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $routed_hold_margin
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/8_route_drc.rpt \
-      -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
+# REPAIR ON EXTRACTED WIRES
+# Routing can make a path slower or faster than the global routes showed. In
+# run 12 the path from ev_out_ready to the egress buffer's head register read
+# +15.1 ps on global routes and -8.9 ps on extracted wires, and the delayed
+# hclk tree leaves its bus inputs a few picoseconds short of hold where the
+# global routes showed none. Setup and hold below their routed margins, which
+# cover the few picoseconds by which sign-off's extraction can read worse, are
+# repaired on extracted wires in every mode and corner, and the new cells are
+# routed incrementally. A second round follows where the first leaves a miss.
+proc extract_and_read {spef} {
+  global platform_dir
+  if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+    puts "route: no extraction ($message)"
+    return 0
   }
+  write_spef $spef
+  read_spef $spef
+  return 1
+}
+
+for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+  if {![extract_and_read $top_dir/8_route_repair.spef]} {
+    break
+  }
+  if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_hold_margin} {
+    break
+  }
+  puts [format "route: round %d, setup WNS %.1f ps, hold WNS %.1f ps on extracted wires, repairing" \
+    $round [worst_slack -max] [worst_slack -min]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/8_route_drc.rpt \
+    -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
 }
 
 # FILL
