@@ -29,10 +29,10 @@ checkpoint         script            work
 ``make tile-views`` writes the tile's timing views for the top level from the
 last checkpoint (see Timing views).
 
-The figures in this note come from one run of the whole flow on the
-synthesized netlist of 98,989 cells and 12,627 registers, and those of Clock
-tree, Scan and Results from a later netlist of 96,867 cells and 12,720
-registers. They follow the netlist, and the derivations below say how.
+The figures in this note are those of run 11, on a synthesized netlist of
+96,838 cells and 12,720 registers, unless another run is named or they
+describe an earlier trial. They follow the netlist, and the derivations below
+say how.
 
 Outline
 -------
@@ -64,16 +64,14 @@ macro area (29 macros)                      12,640 um2
 core                                        211.68 x 209.52 um
 die (core and 2.16 um on each side)         216.00 x 213.84 um
 utilization at the floorplan, scan flops    60.5%
-utilization after placement                 62.0% (64.1% routed)
+utilization after placement                 61.9% (64.7% routed)
 lane channel                                19.87 um
 spine-edge strip (with the mask macro)      30.73 um
 band between the macro rows                 58.32 um
 ==========================================  ==================
 
-The table gives the outline of run 10, on the netlist frozen with the RTL.
-
 The architecture plan (section First floorplan) estimated 185 x 185 um for
-8,500 um2 of cells. The cells of this netlist take 65% more area than that
+8,500 um2 of cells. The cells of run 11's netlist take 64% more area than that
 estimate, so the tile is larger too, and the top level takes the outline from
 the abstract view.
 
@@ -98,32 +96,32 @@ stand in a pin-facing pair around the group's lane channel:
 
 Groups stand back to back, 0.2 um apart, which keeps the M1 to M3 obstructions
 of neighbouring macros clear of each other. No macro is turned by 90
-degrees. Between the north and south macro rows lies a band of 54 um with no
-macros at all across the tile. It carries the traffic between the groups and
-the strip, on every layer. An earlier floorplan with the accumulator columns
-centred had no such band, and 320 router violations stayed over the south
-macros, where the compare results crossed to the emitter on M6 alone.
+degrees. Between the north and south macro rows lies a band of 58.32 um with
+no macros at all across the tile. It carries the traffic between the groups
+and the strip, on every layer. In run 2 a floorplan with the accumulator
+columns centred had no such band, and 319 router violations stayed over the
+south macros, where the compare results crossed to the emitter on M6 alone.
 
 ===========  ==================  ===========  =====================
 group        weight (MY)         act. (MY)    accumulators (R0)
 ===========  ==================  ===========  =====================
-0            x 2.19, y 123.36    x 2.20       x 38.71
-1            x 47.36             x 47.27      x 83.92
-2            x 92.57             x 92.48      x 129.14
-3            x 137.79            x 137.70     x 174.36
+0            x 2.19, y 127.68    x 2.20       x 38.85
+1            x 47.50             x 47.41      x 84.12
+2            x 92.72             x 92.72      x 129.33
+3            x 137.93            x 137.94     x 174.55
 ===========  ==================  ===========  =====================
 
-Accumulators 4g and 4g+1 stand at y 140.16 and 173.76, accumulators 4g+2 and
+Accumulators 4g and 4g+1 stand at y 144.48 and 178.08, accumulators 4g+2 and
 4g+3 at y 2.16 and 35.76, and the activation macros at y 2.16 and 35.76.
 
 The x of every macro is chosen so that the centre of its pins lies at least
 20 nm from an M5 track and 10 nm from an M3 track. A fakeregfile pin has its
 own supply bar 24 nm inside the macro, and a via that the router drops on a
-track through the pin breaks the spacing to that bar. Trial routes of one
-macro at every offset over a 0.144 um period showed this rule exactly: each
-offset closer to a track left 12 to 520 violations, each other offset none.
-With the pins centred on the M5 tracks instead, the first route of the whole
-tile carried about 2,000 M4 spacing violations at the register file pins
+track through the pin breaks the spacing to that bar. In run 2, trial routes
+of one macro at every offset over a 0.144 um period showed this rule exactly:
+each offset closer to a track left 12 to 520 violations, each other offset
+none. With the pins centred on the M5 tracks instead, the first route of the
+whole tile carried about 2,000 M4 spacing violations at the register file pins
 through most of its iterations.
 
 Rows are cut 1.08 um around every macro, and row pieces shorter than 14 um
@@ -137,9 +135,10 @@ Spine-edge strip
 ----------------
 
 The strip east of group 3 is meant for the units that serve every group: the
-sequencer, configuration, BIST engine, emitter and link input. The mask macro stands at its west side in MY, back to
-back with the south accumulators of group 3, level with the activation macros
-(x 182.92, y 18.96), and faces the emitter logic.
+sequencer, configuration, BIST engine, emitter and link input. The mask macro
+stands at its west side in MY, back to back with the south accumulators of
+group 3, level with the activation macros (x 183.16, y 18.96), and faces the
+emitter logic.
 
 Pins
 ----
@@ -178,8 +177,8 @@ found by query. It is placed 6 um inside the clock pin, with the flop that
 drives its enable (through the inverter that the QN-only flops need) 2 um
 west of it. Before the tree is built that flop is taken off the clock net
 and put back on the gate's own clock net after it, so it stays ahead of the
-tree like the gate (at about 36 ps, against 295 to 326 ps at the other
-registers, at the slow corner after routing).
+tree like the gate (at 33 ps, against a mean of 296 ps, at the slow corner in
+run 11's sign-off).
 
 The tree uses LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx24 root),
 which on one netlist took the insertion delay from 384-395 ps (RVT) to
@@ -194,17 +193,17 @@ of the registers that drive the SRAM inputs. Each SRAM clock pin then gets a
 buffer of its own at the pin, of the same master as the nearest leaf buffer
 and driven from the net above that leaf, so that the SRAM is clocked with the
 registers around it. An SRAM clock pin is 25 fF, the load of about 50
-register clock pins. Hung on a leaf net directly, it took the clock slew at
-that leaf's registers to 123 ps at the typical corner, against the kit's
-limit of 60 ps, on 559 register clock pins.
+register clock pins. Hung on a leaf net directly in run 7, it took the clock
+slew at that leaf's registers to 123 ps at the typical corner, against the
+kit's limit of 60 ps, on 559 register clock pins.
 
 ================================  =================================
-tree                              value
+tree (run 11)                     value
 ================================  =================================
-clock buffers                     601, and 54 for SRAM clock pins
-insertion delay (estimate, SS)    298 to 311 ps
-skew (estimate, SS)               12.5 ps
-clock pin slew at TT (sign-off)   41.0 ps at a register
+clock buffers                     615, and 54 for SRAM clock pins
+insertion delay (estimate, SS)    306 to 326 ps
+skew (estimate, SS)               19.7 ps
+clock pin slew at TT (sign-off)   27.0 ps at a register
 ================================  =================================
 
 Power grid
@@ -225,14 +224,15 @@ on them. The tile's share of the static drop is 0.8%. The current of a row
 rail leaves it within 2.16 um of an M5 strap, so the rails add well under
 1 mV, and every M4 supply bar of a macro is tied to each M5 strap that crosses
 it. An earlier grid with 0.288 um M6 straps and M5 macro straps every 2.16 um
-left M6 shorts and V5 spacing violations over the macros. The drop itself is judged by the
-sign-off ``ir`` check with the testbench's activity, which has not run yet.
+left M6 shorts and V5 spacing violations over the macros. Sign-off's ``ir``
+check, with the testbench's activity, gave 0.36% on VDD and 0.30% on VSS in
+run 11.
 
 The global router sees every track over a macro as free, but the straps and
 their vias take more of M5 and M6 there than it counts. Its capacity over
 every macro is therefore cut by half on M5 and M6, so that buses go round
-through the band. The estimate at placement then shows gcell edges over that
-reduced capacity (1,420 of them), all of which have free tracks, and detailed
+through the band. The estimate at placement then shows gcells over that
+reduced capacity (727 in run 11), all of which have free tracks, and detailed
 routing closes.
 
 Scan
@@ -246,14 +246,19 @@ horizontal bands of equal count, and each chain runs west along the upper
 half of its band and back east along the lower half, so both ends are near
 the scan pins. Every stage inverts, since the scan flops have QN only.
 
+Every chain ends on a flop that reset sets, so that every scan output is known
+once reset has been applied. The stitch takes, among such flops in the last
+quarter of the chain, the one with the most setup slack at its output,
+because the scan output port then loads it.
+
 The enable flop of the root clock gate stands one before the end of chain 0.
-As the last stage it would drive ``scan_out[0]`` about 290 ps before the mean
+As the last stage it would drive ``scan_out[0]`` about 260 ps before the mean
 clock arrival, which fails the sign-off limit of 33.9 ps on port registers in
 ``func`` and ``bist``, and as the first it would take ``scan_in[0]``. One
 before the end it launches into the SI of one leaf-clocked flop, which hold
-repair delays by about 215 ps at the fast corner (15 buffers). In ``shift``
-every scan flop counts as a port register, against a limit of 500 ps, and
-the enable flop stays 253 ps before the mean there.
+repair delays. In ``shift`` every scan flop counts as a port register, against
+a limit of 500 ps, and the enable flop stays 263 ps before the mean there in
+run 11.
 
 The chains hold 795 flops each, 5 under the limit of 800, and every chain is
 clocked by ``core_clk`` on the rising edge. ``build/npu_tile/scan_chains.txt``
@@ -275,21 +280,29 @@ constant:
   macros in one cycle. Untimed, they missed by 755 ps at the slow corner at
   sign-off, and repaired with the other modes they meet.
 - In ``shift`` the free ``scan_en`` reaches the SE pin of every flop, and
-  ``bist_mode`` the macros' write data, both with an input delay of 0. Never
-  repaired, they missed hold by up to 49 ps.
+  ``bist_mode`` the macros' write data, both with a minimum input delay of 0.
+  Never repaired, they missed hold by up to 49 ps.
+
+The functional and BIST modes share the mission constraints. Every port has
+at least the specification's 300 ps outside the tile at speed and 4 ns in
+shift, and more where the top's side needs it, as the implementation note
+derives (section Tile port budgets). Run 11 was built on 300 ps and 4 ns at
+every port.
 
 Repair keeps 20% of every slew limit and 10% of every load limit in hand
 before routing. Without that margin one AND3x1 gate with 140 um of wire ended
 at 329 ps after routing, against the limit of 320 ps.
 
 After routing the flow extracts the wires and checks every scene. If setup
-fails, hold is under 6 ps or a slew or load limit is broken, it repairs once
-more on the extracted wires and routes the changed cells incrementally. The
-6 ps of hold stand for the gap between the flow's timing and sign-off's (the
-flow read +1.3 ps where sign-off read -0.6 ps) and for flat timing across both
-levels, which can read hold inside the tile a few picoseconds worse than the
-tile alone. Sign-off has read setup 4 to 13 ps better than the flow on the
-same layout.
+fails, hold is under 6 ps or a slew or load limit is broken, it repairs on the
+extracted wires, to 2 ps of setup and 6 ps of hold, and routes the changed
+cells incrementally. A second round follows where the first leaves a miss,
+because a fraction of a picosecond left by the rerouting would reach the top
+as a minimum period in the tile's views. The 6 ps of hold stand for the gap
+between the flow's timing and sign-off's (the flow read +1.3 ps where sign-off
+read -0.6 ps) and for flat timing across both levels, which can read hold
+inside the tile a few picoseconds worse than the tile alone. Sign-off has read
+setup 4 to 13 ps better than the flow on the same layout.
 
 Timing views
 ------------
@@ -297,77 +310,79 @@ Timing views
 ``make tile-views`` writes ``npu_tile_slow.lib``, ``npu_tile_typical.lib`` and
 ``npu_tile_fast.lib`` in ``build/npu_tile/views`` for the top level. Each view
 is written in a session of its own with one corner, so that each carries its
-own corner's clock-to-output (``lout_data[0]`` rises 493, 363 and 288 ps
-after ``core_clk`` at the slow, typical and fast corner, at the fastest clock
-edge and the least load). The views take mode ``func`` and the routed tile's
-extraction. The constraints are read with ``port_drivers`` at 0, so that they
-set no driving cell, which the model would otherwise count into every arc.
+own corner's clock-to-output (in run 11 ``lout_data[0]`` rises 447, 326 and
+256 ps after ``core_clk`` at the slow, typical and fast corner, at the fastest
+clock edge and the least load). The views take the routed tile's extraction
+and the mission constraints with no test pin held, so that one view serves
+every mode of the top. The top's own case analysis turns off the arcs that a
+mode does not use, and the test pins get 300 ps outside the tile. The
+constraints are read with ``port_drivers`` at 0, so that they set no driving
+cell, which the model would otherwise count into every arc.
 The abstract view is the one that the grid stage writes.
 
 Results
 -------
 
-The setup figures are at the slow corner with 5% derates, the hold figures at
-the worst of the slow and fast corners over all three modes. Placement times
+Run 11 gave the figures below. The setup figures are at the slow corner with
+5% derates, the hold figures at the worst of the slow and fast corners over
+all three modes, and ``func`` and ``bist`` read the same. Placement times
 ideal clocks with estimated wires, the clock tree stage propagated clocks, and
-routing extracted wires. In ``shift`` setup has over 4 ns of slack at every
-stage.
+routing extracted wires. In ``shift`` setup has at least 3.3 ns of slack at
+every stage.
 
-==========  ========  ========  ========  ========  =========  ============  =======
-stage       func WNS  func TNS  bist WNS  bist TNS  hold       utilization   run (s)
-            (ps)      (ps)      (ps)      (ps)      (ps)
-==========  ========  ========  ========  ========  =========  ============  =======
-6_place     +11.7     0         +11.7     0         +19.4      63.6%         75
-7_cts       -1.9      -1.9      -1.9      -1.9      +20.0      65.2%         248
-8_route     +0.7      0         +0.7      0         +17.6      66.1%         244
-==========  ========  ========  ========  ========  =========  ============  =======
+==========  ==========  ==========  =========  ============  =======
+stage       setup WNS   setup TNS   hold (ps)  utilization   run (s)
+            (ps)        (ps)
+==========  ==========  ==========  =========  ============  =======
+6_place     +0.3        0           +26.6      61.9%         201
+7_cts       -5.1        -11.4       +9.2       63.6%         694
+8_route     +3.5        0           +17.9      64.7%         451
+==========  ==========  ==========  =========  ============  =======
 
-The stages before placement take 10 s together, and the flow from the
-netlist to the GDS and the three timing views took 10.6 min on four threads,
-on a machine shared with other runs. Its placement, clock tree and routing
-steps used 1,800 CPU seconds, against 650 for the flow that timed ``func``
-alone on the earlier netlist. Most of the difference is repair over six
-scenes: the setup repair of the clock tree stage alone took 192 s.
+The stages before placement take 14 s together, and the flow from the
+netlist to the GDS and the three timing views took about 23 minutes on four
+threads. Most of it is setup repair, 620 s at the clock tree stage alone,
+where it sees six scenes.
 
 Routing ends with no violation of the router's own check, no slew or load
-violation and 857,247 um of signal wire. Before the repair on extracted
-wires the worst setup slack was -6.2 ps at four endpoints. The repair resized
-five cells, and the worst path left (+0.7 ps) runs from the input queue's
-read select to the sequencer's keep decision. On an earlier netlist the same
-repair took -19.2 ps on the requantize multiply, whose capture flop sat on a
-leaf about 26 ps earlier than the launch, to -0.1 ps. The sign-off command's
-``clocks``, ``electrical`` and ``slack`` checks on the routed tile gave:
+violation and 856,314 um of signal wire. Before the repair on extracted wires
+the worst setup slack was -5.1 ps, at the sequencer's keep decision, and four
+endpoints failed. One round resized one cell for setup and added 101 hold buffers, and
+the worst path left (+3.5 ps) runs from a change record of the emitter to its
+link output register. The whole sign-off run on the routed tile ended SIGNOFF
+PASS and gave:
 
 ===================================  ==============================
-sign-off item                        result
+sign-off item (run 11)               result
 ===================================  ==============================
-setup, func and bist, SS             +4.8 ps
-setup, func and bist, TT and FF      +153 and +197 ps
-setup, shift                         +4.0 ns
-hold, every mode, SS, TT and FF      +37.5, +22.9 and +15.6 ps
-slew, SS                             228 ps at worst (limit 320)
-clock pin slew, TT                   41.0 ps (limit 60)
-port register skew, func and bist    11.1 ps at SS (limit 33.9)
+setup, func and bist, SS             +9.3 ps
+setup, func and bist, TT and FF      +122 and +177 ps
+setup, shift, SS                     +3.42 ns
+hold, every mode, SS, TT and FF      +42.8, +27.3 and +17.6 ps
+slew, SS                             238 ps at worst (limit 320)
+clock pin slew, TT                   27.0 ps (limit 60)
+port register skew, func and bist    12.0 ps at SS (limit 33.9)
+static drop, VDD and VSS             0.36% and 0.30% (limit 0.8%)
 ===================================  ==============================
 
-Sign-off reads setup 4 ps better than the flow here. Its placement, grid,
-macros and routing checks pass on the same layout, and the kit has no
-antenna rules. Two runs of the flow on one netlist wrote identical DEF files
-at every stage.
+Sign-off read setup 5.8 ps better than the flow. The antenna check does not
+apply, since the kit has no antenna rules. Flat timing across both levels on
+extracted parasitics met as well (setup +4.4 ps, hold +8.5 ps).
 
 Floorplan check
 ---------------
 
 ``make tile-check-floorplan`` runs ``scripts/check_floorplan.py`` on the last
-layout (the routed DEF) and on the DEF after the scan swap, with the settings
-of the flow. It fails on any of these:
+layout (the routed DEF), on the DEF after placement and on the DEF after the
+scan swap, with the settings of the flow. It fails on any of these:
 
 ======================  ==================================================
 item                    rule
 ======================  ==================================================
-utilization             62% within 1 point after the scan swap, counting
+utilization             62% within 1 point after placement, counting
                         cells, taps and macros over the core
-placed utilization      at most 70% after repair
+placed utilization      at most 70% in the last layout, counted the same
+                        way
 keep-outs               no cell within the 1.08 um halo of a macro, every
                         cell placed
 macro orientation       29 macros, each in R0 or MY
@@ -391,12 +406,9 @@ chain list.
 What was not checked
 --------------------
 
-- Static drop, power and the timing views against sign-off: they need the
-  testbench's activity and a whole sign-off run of both levels.
-- The timing views in other modes. They are written in ``func``, where case
-  analysis holds ``scan_en``, ``bist_mode`` and ``test_mode``, so those pins
-  have no timing arcs in the views, and the top level's ``shift`` and
-  ``bist`` modes do not see the tile's paths from them.
-- The spread between netlists. The RTL still changes, and the figures move
-  with each synthesized netlist. The tree builder chose leaf clusters of 13
-  to 24 registers on netlists a few percent apart (590 to 983 buffers).
+- The port budgets of the implementation note (section Tile port budgets).
+  Run 11 was built on 300 ps and 4 ns at every port, and no whole run of the
+  tile on the committed constraints has ended yet.
+- The spread between placements. In run 11 three placements of one design
+  read -1.4, -34.5 and -55.6 ps after the clock tree, so the slack that is
+  left to routing moves with the placement.

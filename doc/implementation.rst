@@ -73,7 +73,10 @@ above the two activation macros (2 x 33.6 um) with a 20.52 um band of logic
 between them, which gives 171.72 um. On the 2.16 um grid of rows and M4 tracks
 that is 172.8 um, and the width follows as 212.1 um. With a 2.16 um core margin
 the tile outline is about 216.4 x 177.1 um (estimate). The tile floorplan
-recomputes the outline from the synthesized area at 62%.
+recomputes the outline from the synthesized area at 62%, and since run 10 it
+sizes the core for the cells as placed. Run 11's tile is 216.000 x 213.840 um,
+because its standard cells took 12,768 um2 after synthesis and 15,833 um2
+after routing, against the 9,890 um2 estimated here.
 
 The architecture plan (section First floorplan) took a tile of 185 x 185 um.
 At 62% that core holds 21,220 um2 of cells and macros, which leaves 8,580 um2
@@ -108,6 +111,11 @@ the spine's synthesized area needs it. The die area is within 1% of the
 420 x 410 um of the architecture plan, but the die is wider and lower because
 the lane-group column fixes the tile height.
 
+Run 11's die is 495.072 x 447.120 um (221,357 um2). The taller tile sets its
+height. The top floorplan derives the spine column (63.072 um) from the area
+of the centre units and the height of the link zone, and the channel between
+north and south tiles is 4.344 um (note "Top floorplan", section Outline).
+
 Floorplan
 ---------
 
@@ -127,18 +135,21 @@ All tile pins are on the spine edge (east in R0), on M4 at a 0.288 um pitch.
 The clock, reset and link pins start at the south end of that edge, followed by
 status, configuration, BIST and test pins. One netlist suits all four copies,
 because MY keeps the vertical order and MX turns the link end toward the
-centre. The 193 pins with their group gaps take 64 um of the 177 um edge, so
-every tile pin lies within about 70 um of the die centre.
+centre. The 193 pins with their group gaps take 63 um of the 213.84 um edge in
+run 11, from 4 to 68 um from the tile corner nearest the die centre.
 
 All chip-level ports are on the south edge on M5. The chains of the west tiles
 are at the west end, then the bus, the event streams around the clock pins on
 the spine's centre line, the test controls and spine chains, and the chains of
-the east tiles. The 314 ports take about 330 um of the 463 um edge.
+the east tiles. The 314 ports take about 265 um of the 495 um edge in run 11
+(x = 85.5 to 350.5 um).
 
-The south strip holds the AHB-Lite slave, both halves of the bridge, the
-configuration master, the BIST sequencer and the reset synchronizer and
-sequencer, each beside its pins. Both event streams are registered in buffers
-placed right above their pins, for the reason given under Event ports.
+The south strip holds the AHB-Lite slave, both halves of the bridge and the
+reset synchronizer, each beside its pins. The configuration master and the
+BIST sequencer are placed at the centre with the router, because they drive
+and read all four tiles. The reset sequencer and its pipeline to the tiles are
+placed by timing. Both event streams are registered in buffers placed right
+above their pins, for the reason given under Event ports.
 
 Inside a tile the four lane groups of 16 lanes stand side by side from the west
 edge. Each group is a pin-facing pair around a channel of about 18 um of lane
@@ -188,27 +199,64 @@ gives the real count of delay cells.
 Tile port budgets
 -----------------
 
-Each tile input and output has 300 ps outside the tile in ``func`` and
-``bist`` (4 ns in ``shift``), counted from the mean clock arrival at the tile's
-registers. The tile keeps 678 - 20 - 300 = 358 ps, or 317 ps to an input
+Each tile input and output has at least 300 ps outside the tile in ``func``
+and ``bist`` (4 ns in ``shift``), counted from the mean clock arrival at the
+tile's registers, and outputs may change from the clock on (a hold budget of
+0). With 300 ps the tile keeps 678 - 20 - 300 = 358 ps, or 317 ps to an input
 register after its setup. A spine flop to tile flop path therefore has 658 ps,
-split as below (estimates).
-
-===================================================  ==========  =======  ======  =====
-path                                                 wire (um)   outside  inside  total
-===================================================  ==========  =======  ======  =====
-router egress to ``lin_*``, link input register      40          125      60      185
-tile output register to ``lout_*``, router ingress   40          65       120     185
-configuration master to ``cfg_*`` of the NW tile     240         245      80      325
-``cfg_ack``, ``cfg_rdata`` of the NW tile back       240         185      120     305
-BIST sequencer to ``bist_start`` of the NW tile      240         245      60      305
-last reset pipeline flop to ``rst_n``                40          125      60      185
-===================================================  ==========  =======  ======  =====
+split as below in the plan (estimates).
 
 All of these paths fit with more than 300 ps to spare. The tightest part is the outside
 share of the paths from the south strip to the north tiles, at about 245 of
 300 ps. A spine register on a tile port path must therefore stay within about
 250 um of wire of its pin.
+
+The layouts of run 11 showed more on the top's side than the plan's
+estimates (per-tile budget table, "Tile budgets" in the integration note). At
+speed the spine took up to 311.0 ps to ``lin_data``, 303.8 ps to the
+configuration inputs and 331.0 ps to ``bist_start``, and the scan ports, which
+pass from the block's own ports with the top's 300 ps already spent, 350.7 ps
+in and 323.4 ps out. The spine's capture registers are clocked after the
+tile's reference register, so the top needed tile outputs to hold 43.2 ps
+(link), 27.9 ps (configuration) and 24.1 ps (BIST) after the clock. In shift
+the test and mode pins pass from the block's ports through buffer trees to
+the tiles, up to 552.7 ps on top of the block's own 4 ns.
+
+The tile's constraints therefore give the top that share: where the top side
+took more than the specification's budget, the tile's budget is the run-11
+figure plus at least 25 ps, rounded up to 10 ps. Every other port keeps the
+specification's figure.
+
+==================================================  ======================  ===========
+ports                                               top side, run 11        tile budget
+==================================================  ======================  ===========
+``lin_data``, setup                                 311.0 ps                340 ps
+configuration inputs, setup                         303.8 ps                330 ps
+``bist_start``, setup                               331.0 ps                360 ps
+``scan_in``, setup at speed                         350.7 ps                380 ps
+``scan_out``, setup at speed                        323.4 ps                350 ps
+``rst_n``, ``lin_valid``, ``lout_credit``, setup    at most 225.8 ps        300 ps
+other outputs, setup                                at most 245.6 ps        300 ps
+link outputs, hold after the clock                  43.2 ps                 70 ps
+configuration outputs, hold after the clock         27.9 ps                 60 ps
+``bist_done``, ``bist_fail``, hold after the clock  24.1 ps                 50 ps
+``scan_out``, hold after the clock                  none (+63.6 ps over 0)  0
+test and mode pins in shift                         up to 4,552.7 ps        5 ns
+other ports in shift                                at most 311.0 ps        4 ns
+==================================================  ======================  ===========
+
+Link outputs are ``lout_valid``, ``lout_data`` and ``lin_credit``;
+configuration inputs ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``,
+and outputs ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` and ``tile_idle``; the test
+and mode pins in shift ``bist_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``.
+
+The hold budgets are ``set_output_delay -min`` values of -70, -60 and -50 ps,
+which make the tile's hold repair keep each output stable that long after the
+clock. The tile had the room: alone, with the 300 ps budgets of run 11, its
+tightest paths were 14.3 ps on ``lin_valid`` (kept at 300 ps), 59.5 ps on
+``cfg_wdata`` at setup, and 49.9 ps (``scan_out``) to 57.7 ps (``lout_data``)
+of hold slack on outputs.
 
 The tile captures ``rst_n`` in a leaf register on the ungated branch and fans it
 out from there. A synchronous reset to some 14,000 flops needs more than the
@@ -229,9 +277,10 @@ Event ports
 -----------
 
 The event streams have 300 ps outside the die each way. The router at the
-centre is about 195 um of wire from the event pins. A flop placed 220 um from
-an output pin used 339 of the 358 ps in our test placement, and one gate after
-the flop missed by 34 ps. ``ev_in_ready`` has that gate (reset and BIST), and
+centre is about 220 um of wire from the event pins, because its placement
+region spans y = 201 to 261 um on run 11's die (the plan's 374 um die gave
+195 um). A flop placed 220 um from an output pin used 339 of the 358 ps in
+our test placement, and one gate after the flop missed by 34 ps. ``ev_in_ready`` has that gate (reset and BIST), and
 ``ev_out_ready`` arrives at the router about 420 ps into the cycle before the
 egress logic starts.
 
@@ -243,7 +292,7 @@ path                                  estimate                     ps
 ====================================  ===========================  ======
 buffer register to ``ev_out_*`` pin   100 + 20 um                  115 of 358
 ``ev_in_*`` pin to buffer register    300 + 20 um + setup 41       355 of 658
-buffer to router, inside the die      100 + 195 um + setup 41      260 of 658
+buffer to router, inside the die      100 + 220 um + setup 41      273 of 658
 ====================================  ===========================  ======
 
 ``ev_in_ready`` is the registered ready of the buffer, gated by the output of
@@ -282,8 +331,9 @@ The ungated branch of a tile clocks the link input register, the input queue,
 the first registers of ``cfg_req`` and ``bist_start``, the ``rst_n`` register
 and the output credit counter. No arriving event, request, start or credit is
 lost while the gate is closed. The tree balances both branches so that every
-port register lies within 30 ps of the mean. The router gates follow the same
-rules.
+port register lies within the 33.9 ps of the mean that sign-off allows. In
+run 11 the largest offset at the slow corner was 12.0 ps in the tile and
+13.6 ps at the top. The router gates follow the same rules.
 
 ``hclk`` enters beside the AHB-Lite pins and clocks only the AHB-Lite slave and
 the ``hclk`` side of the bridge, both in the south strip. The bridge handshake
@@ -316,7 +366,8 @@ The limits of the tile add 3.0 and 1.5 mW for each instance in its place.
 
 The SoC feeds the die from 16 um bumps on M9, on a 20 um checkerboard with VDD
 and VSS on alternate sites. Each rail then has a bump every 40 um in x and y,
-about 100 over the die. The SRAMs alone draw about 2.8 mA a bump (estimate).
+132 of each rail on run 11's die. The SRAMs alone draw about 2.1 mA a bump
+(estimate).
 The power sources of the drop analysis at the top are points along the M9 straps
 under each bump.
 
@@ -352,13 +403,9 @@ Each tile has 16 chains and the spine 8, seven on ``core_clk`` and one on
 in the integration notes, section Scan chains.
 
 The register table under Tile outline gives about 14,100 flops a tile
-(estimate). Sixteen chains of at most 800 hold 12,800 and will not hold the
-tile if the estimate stands. The chains would reach about 880 flops. In that
-case the tile takes 20 chains of about 705 flops, and the top 88 scan
-ports each way in place of 72. The tile ports ``scan_in`` and ``scan_out`` grow to
-20 bits, and the sizing package and the interface note change with them. The
-south edge still has room, because the 32 extra ports take about 31 um. The
-tile's first synthesis gives the count that decides.
+(estimate), more than 16 chains of at most 800 can hold. Synthesis gives
+12,720 (run 11), so the 16 chains hold 795 flops each and the top keeps 72
+scan ports each way. The spine's eight chains hold 113 to 366 flops.
 
 Memory BIST
 -----------
@@ -371,7 +418,8 @@ ten cycles: the start through the spine and the first tile register, the
 engine start, the drain of the read pipeline at the end and the return of
 ``bist_done``. A pass then takes about 2,570 cycles against the limit of 4,000
 (estimate). An engine that left one idle cycle between each read and its write
-would take 14 x 256 = 3,584 cycles and still fit, with little margin.
+would take 14 x 256 = 3,584 cycles and still fit, with little margin. The
+bench's ``bist`` run measured 2,567 cycles in run 11.
 
 The BIST map and the procedure are in the integration notes, section BIST map.
 
@@ -394,23 +442,68 @@ spine. The two channels between north and south tiles carry no signal.
 Figures to be measured
 ----------------------
 
-=======================================  ===========  ===============  ====================================
-figure                                   limit        estimate here    run that measures it
-=======================================  ===========  ===============  ====================================
-tile cell area and flop count                         9,890 um2,       tile synthesis (``make synth-tile``)
-                                                      14,100 flops
-tile utilization                         62%          62%              tile floorplan, sign-off placement
-tile and die outline                                  216 x 177 um,    tile and top floorplan reports
-                                                      463 x 374 um
-tile insertion delay                                  300 ps           tile clock tree, sign-off clocks
-tile and event port paths                300 ps       see above        sign-off timing at both levels,
-                                                                       flat timing check
-static drop                              0.8%, 2.2%                    sign-off ``ir`` at both levels,
-                                                                       sum of both levels
-idle standard-cell power                 15%          a few percent    testbench runs ``idle`` and
-                                                      (4.85% at SS,    ``workload`` on the final netlists
-                                                      run 11)
-BIST cycles                              4,000        2,570            testbench run ``bist``
-scan chain length                        800          880 at 16        tile scan stitch, chain check,
-                                                      chains           shift simulation
-=======================================  ===========  ===============  ====================================
+Run 11's whole sign-off runs and the project's own scripts on its layouts
+give the figures beside the estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 17 30 22
+
+   * - figure
+     - limit
+     - estimate here
+     - run 11
+     - measured by
+   * - tile cell area and flop count
+     -
+     - 9,890 um2, 14,100 flops
+     - 12,768 um2 and 12,720 flops after synthesis (96,838 cells), 15,833 um2
+       after routing
+     - tile synthesis (``make synth-tile``), sign-off size
+   * - tile utilization
+     - 62%
+     - 62%
+     - 61.9% placed, 64.7% routed
+     - ``make targets`` after placement, sign-off placement
+   * - tile and die outline
+     -
+     - 216 x 177 um, 463 x 374 um
+     - 216.000 x 213.840 um, 495.072 x 447.120 um
+     - tile and top floorplan reports
+   * - tile insertion delay
+     -
+     - 300 ps
+     - 296 ps mean at the port registers (sign-off clocks, slow corner),
+       339.1 ps in the slow timing view
+     - tile clock tree, sign-off clocks
+   * - tile and event port paths
+     - 300 ps (events), per port at the tile (section Tile port budgets)
+     - see above
+     - sign-off timing met at both levels, and flat timing met (setup
+       +4.4 ps, hold +8.5 ps). The budget table had 72 of 120 rows over the
+       former 300 ps tile budgets.
+     - sign-off timing at both levels, ``make flat-timing``,
+       ``make tile-budgets``
+   * - static drop
+     - 0.8%, 2.2%
+     -
+     - tile 0.36% (VDD) and 0.30% (VSS), top 1.62% and 1.61%, sums 1.98% and
+       1.91%
+     - sign-off ``ir`` at both levels, sum of both levels
+   * - idle standard-cell power
+     - 15%
+     - a few percent
+     - 4.85% for the whole block at the slow corner, 3.16% at the typical
+       corner
+     - ``make block-idle-power`` (bench runs ``idle`` and ``workload`` on the
+       final netlists)
+   * - BIST cycles
+     - 4,000
+     - 2,570
+     - 2,567
+     - bench run ``bist``
+   * - scan chain length
+     - 800
+     - 880 at 16 chains
+     - 795 (tile), 113 to 366 (spine)
+     - tile and top scan stitch, ``make scan-shift-tile scan-shift-top``

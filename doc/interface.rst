@@ -258,6 +258,7 @@ first access after ``core_rst_n`` rises           ERROR while the spine's reset 
                                                   ``core_rst_n`` rises) and for up to three ``hclk`` cycles more,
                                                   while the slave's synchronizer sees the release; then served
 first cycle after ``core_rst_n`` sequence ends    ``ev_in_ready`` may rise; an event taken in that cycle is
-                                                  processed
+                                                  routed as usual. A core reset clears every run bit, so it
+                                                  reaches no tile and is dropped
 first transfer after ``hresetn`` rises            taken in its first cycle and served
 ================================================  ==============================================================

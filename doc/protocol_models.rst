@@ -263,8 +263,9 @@ What the models leave out
 
 The link model leaves out:
 
-- cycle timing, including the 4-cycle path between tiles, and the real
-  credit counts (8 into a tile, 4 out of it),
+- cycle timing, including the 5-cycle link between tiles (4 cycles from
+  ``lout_valid`` to ``lin_valid``, one more to the input register), and the
+  real credit counts (8 into a tile, 4 out of it),
 - the links of the layer-0 tiles U0 and U1, which are the same as those of
   D0 and D1, and the tiles' outputs in the two-layer configuration, which
   the one-layer configuration covers,

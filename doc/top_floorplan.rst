@@ -7,11 +7,16 @@ south through the centre of the die, with two tiles on each side, and a strip
 along the south edge for the chip interfaces. Every tile pin faces the spine,
 so no top-level signal crosses a tile.
 
-The scripts are in ``flow/top``, one per stage, and ``make top-route`` runs
+The scripts are in ``flow/top``, one per stage, and ``make top-final`` runs
 them in order. The numbers they use are in ``flow/top/settings.tcl``, grouped
 by stage. Each stage writes a checkpoint, a DEF and its reports under
-``build/exedra_npu``. The tile is read from its abstract and from its slow and
-fast timing views, as the tile flow writes them.
+``build/exedra_npu``, and ``make top-final`` copies the routed layout to
+``build/exedra_npu/final`` and merges the tile's GDS into the top's. The tile
+is read from its abstract and from its slow and fast timing views, as the tile
+flow writes them.
+
+Figures are those of run 11 unless another run is named or they describe an
+earlier trial.
 
 Tiles
 -----
@@ -29,7 +34,7 @@ SW         ``u_tile_sw``  MX           (0.000, 15.096)      east, link pins at i
 SE         ``u_tile_se``  R180         (279.072, 15.096)    west, link pins at its north end
 =========  =============  ===========  ===================  ====================================
 
-The tile is 4,365 M4 pitches tall, an odd number. A copy mirrored about x
+The tile is 4,455 M4 pitches tall, an odd number. A copy mirrored about x
 therefore has every pin half a pitch (24 nm) off the M4 tracks, and the router
 finds no access point on any of them. The floorplan stage measures the offset
 of each tile's pins from the M4 track grid and moves the tile down by it, so
@@ -86,9 +91,9 @@ die height             south strip + 2 x tile height +         447.120 um
                        channel
 =====================  ======================================  ===========
 
-With the retimed spine (8,762 cells, 2,672 registers after synthesis) the
-centre units take 1,203 um2, the south units 99 um2 and the skid buffers
-120 um2. The rows start two rows (0.54 um) above the south edge, so that the
+With run 11's spine (8,708 cells, 2,672 registers after synthesis) the
+centre units take 1,204 um2, the south units 99 um2 and the skid buffers
+116 um2. The rows start two rows (0.54 um) above the south edge, so that the
 lowest supply rail and its via stacks keep clear of the pins.
 
 Pins
@@ -117,7 +122,8 @@ The tiles' scan ports have a token budget of 100 ps in the functional mode,
 and the north tiles' scan pins lie about 290 um up the spine. Their groups
 therefore sit next to the event streams, at the foot of the column, and the
 bus, whose budget is 1.1 ns, goes to the west end. With the tile chains at the
-ends of the row, the worst tile scan output missed by 84 ps after placement.
+ends of the row, the worst tile scan output missed by 84 ps after placement
+in run 6.
 The stage stops if a port is missing from this order or listed twice.
 
 Placement regions
@@ -158,22 +164,23 @@ layer  shape                       joined to
 M1     rails, 0.018 um             M2
 M2     rails, 0.018 um             M7 by via stacks
 M7     0.544 um straps, a VDD and  tiles' M6 pins (V6 cuts at
-       VSS pair every 5.4 um,      0.078 um), M8
-       over the whole die
-M8     1.6 um straps, a pair       M9 (V8 cuts at 0.114 um)
-       every 8 um
-M9     1.6 um straps, two under    power sources
+       VSS pair every 5.4 um over  0.34 x 0.08 um), M8
+       the spine and every 2.7 um
+       over the tiles
+M8     2.0 um straps, a pair       M9 (V8 cuts at 0.114 um)
+       every 6 um
+M9     2.0 um straps, two under    power sources
        each bump column
 =====  ==========================  ===================================
 
 The SoC's 16 um bumps stand on a 20 um checkerboard centred on the die, VDD
 where both indices are even and VSS where both are odd, so that each rail has
-a bump every 40 um in x and y. On this die that is 24 columns by 22 rows, 132
-bumps of each rail. Two M9 straps of a rail run 4 um either side of each bump
-column. The power sources are four points for each bump, 4 um above and below
-its centre on both straps, 528 for each rail. The V6 and V8 cut pitches keep
-the kit's via spacing. The platform gives M8 and M9 no resistance, so the flow
-sets the extraction rules' values for them.
+a bump every 40 um in x and y. On run 11's die that is 24 columns by 22 rows,
+132 bumps of each rail. Two M9 straps of a rail run 4 um either side of each
+bump column. The power sources are four points for each bump, 4 um above and
+below its centre on both straps, 528 for each rail. The V6 and V8 cut pitches
+keep the kit's via spacing. The platform gives M8 and M9 no resistance, so the
+flow sets the extraction rules' values for them.
 
 The grid stage writes the sources twice: as CSV files for the drop analysis of
 the layout tool, and as sign-off's ``[power]`` table in
@@ -183,11 +190,13 @@ sign-off configuration can include it beside the limits. The file says that
 it is generated. ``make top-check-power-sources`` fails once the committed
 copy no longer matches the grid stage, for example after the die has changed.
 
-The top's share of the static drop is 2.2%. Until each tile's own run gives
-its power, ``make top-ir`` takes every tile at 90 mW (49.5 mW for its macros
-at the specified rates and the rest for its logic, an estimate). The layout
-tool's analysis then gives 1.11% on VDD and 0.84% on VSS. That analysis
-assumes 0.7 V, not the 0.63 V of the slow corner, so it is an estimate too.
+The top's share of the static drop is 2.2%. Sign-off's drop analysis, with
+each tile at the 61.6 mW of its own run, gave 1.62% on VDD and 1.61% on VSS
+in run 11. ``make top-ir`` runs the router's own analysis on the placed
+layout for the flow alone. It takes every tile at 90 mW (49.5 mW for its
+macros at the specified rates and the rest for its logic, an estimate) and
+assumes 0.7 V, not the 0.63 V of the slow corner, so its result is an
+estimate.
 
 Scan
 ----
@@ -205,20 +214,26 @@ mix clock domains.
 =========  ============  =====
 chains     domain        flops
 =========  ============  =====
-64 to 70   ``core_clk``  365 or 366
+64 to 70   ``core_clk``  364 to 366
 71         ``hclk``      113
 =========  ============  =====
 
 The chain list is written to ``build/exedra_npu/scan_chains.txt``.
 
-A synchronizer's first stage never ends a chain, because its output would
-then reach the scan output port as an unlisted crossing. The stitch counts a
-flop as a first stage when its data input comes, through up to four cells such
-as its synchronous reset, from a register of another clock domain, and moves
-the nearest other flop of the chain to its end. The enable flop of the
-router's clock gate, clocked ahead of the tree, never stands at either end of
-a chain, because it would then be a port register about 150 ps before the
-mean clock arrival.
+Every chain ends on a flop that reset sets, so that every scan output is
+known once reset has been applied. Of those flops the stitch takes the one
+with the most setup slack at its output, and a wedge without one takes the
+nearest from another wedge. Neither stage of a synchronizer ends a chain,
+because its output would then reach the scan output port as an unlisted
+crossing. The stitch counts a flop as a first stage when its data input comes,
+through up to four levels of logic such as its synchronous reset, from a
+register of another clock domain. Buffers and inverters do not count as
+levels, because the spine's reset reaches a synchronizer through a deep buffer
+tree. A second stage is a flop that a first stage drives through at most two
+gates. The enable flop of the router's clock gate, clocked ahead of the tree,
+never stands at either end of a chain, because it would then be a port
+register 106 ps before the mean clock arrival (run 11's sign-off, slow
+corner), against sign-off's limit of 33.9 ps.
 
 ``scan_en`` is held at 0 by case analysis in the functional mode, so the
 repairs do not build its tree. The stitch gives each chain a driver
@@ -233,53 +248,69 @@ Clocks
 ``core_clk`` enters on the spine's centre line at the south edge and runs up
 the column to the centre, where the tiles' clock pins and the event router
 are. The tree builder counts each tile clock pin with the insertion delay of
-the tile's slow timing view (389 ps at the view's least slew). It feeds the
-four tile pins from two short branches off the trunk and the spine's
-registers through a delayed branch. On its own it left the spine's registers
-up to 50 ps ahead of the tiles' registers, with a result that moved with the
-placement. The tree stage therefore finds every branch of the tree that feeds
-spine registers alone and puts buffers in front of it until the spine's mean
-arrival meets the tiles' within half a buffer's delay. On this layout that was
-one branch and one buffer of about 40 ps. The stage reports the balance in
+the tile's slow timing view (339.1 ps at the view's least slew in run 11).
+It feeds the four tile pins from two short branches off the trunk and the
+spine's registers through a delayed branch. On its own it left the spine's
+registers up to 50 ps ahead of the tiles' registers in run 6, with a result
+that moved with the placement. The tree stage therefore finds every branch of
+the tree that feeds spine registers alone and puts buffers in front of it
+until the spine's mean arrival meets the tiles' within half a buffer's delay.
+In run 6 that took one buffer of about 40 ps. In run 11 the tree already
+balanced, and no buffer was added. The stage reports the balance in
 ``reports/7_cts_tiles.rpt``:
 
 ======================  ============  =================  ================
-sink                    top arrival   with insertion     from spine mean
+sink (run 11)           top arrival   with insertion     from spine mean
 ======================  ============  =================  ================
-spine registers (mean)  571.4 ps                         0
-``u_tile_nw``           162.3 ps      551.3 ps           -20.1 ps
-``u_tile_ne``           162.7 ps      551.8 ps           -19.7 ps
-``u_tile_sw``           160.8 ps      549.9 ps           -21.5 ps
-``u_tile_se``           161.3 ps      550.3 ps           -21.1 ps
+spine registers (mean)  513.0 ps                         0
+``u_tile_nw``           160.3 ps      499.4 ps           -13.6 ps
+``u_tile_ne``           159.8 ps      499.0 ps           -14.0 ps
+``u_tile_sw``           158.8 ps      498.0 ps           -15.0 ps
+``u_tile_se``           158.4 ps      497.5 ps           -15.4 ps
 ======================  ============  =================  ================
 
-The stage balances on its own wire estimate. On extracted wires after routing
-the spine's mean is 550.4 ps and the tiles' registers arrive 16 to 17 ps ahead
-of it. On an earlier spine netlist the same steps left the tiles 25 ps late
-after routing, so the balance holds to about 25 ps either way. A tile clocked late against the spine takes that time from the paths out
-of its registers, whose budgets assume one clock for both. We therefore keep
-the tree balanced, even though a shallower spine side would help the port
-paths (see Runs).
+The stage balances on its own wire estimate, and the flow reports the balance
+at the tree stage only. In run 6 the spine's mean moved to 550.4 ps on
+extracted wires after routing, with the tiles' registers 16 to 17 ps ahead of
+it, and on an earlier spine netlist the same steps left the tiles 25 ps late,
+so the balance holds to about 25 ps either way. A tile clocked late against
+the spine takes that time from the paths out of its registers, whose budgets
+assume one clock for both. We therefore keep the tree balanced, even though a
+shallower spine side would help the port paths (see Runs).
 
-The core tree has 170 buffers for 2,562 sinks. Its spine registers lie
-between 435 and 594 ps. The early one is the enable flop of the router's clock
-gate, which is clocked from the gate's own clock net ahead of the tree, as
-the specification (section Clock gating) asks. The tree stage disconnects that
-flop's clock pin before the tree is built and hangs it on the gate's clock
-net afterwards.
+In run 11 the core tree has 166 buffers for 2,562 sinks, and its spine
+registers lie between 399 and 533 ps. The early one is the enable flop of the
+router's clock gate, which is clocked from the gate's own clock net ahead of
+the tree, as the specification (section Clock gating) asks. The tree stage
+disconnects that flop's clock pin before the tree is built and hangs it on the
+gate's clock net afterwards.
 
 In scan shift both clocks come from one source and are timed together. The
-bus tree on its own is about 150 ps deep, against 570 ps for the core tree, so
-every shift path between the bus side and the core side needed some 330 ps of
-hold repair. The tree stage therefore puts buffers between the ``hclk`` pin
-and its tree until the bus side's mean arrival matches the core side's. It
-took 17 buffers (``BUFx4_ASAP7_75t_L``), which bring the mean to 589.1 ps
-against 572.0 ps on the core side (564.3 and 550.4 ps after routing).
+bus tree on its own is about 150 ps deep, less than a third of the core tree,
+and in run 6 every shift path between the bus side and the core side needed
+some 330 ps of hold repair. The tree stage therefore puts buffers between the
+``hclk`` pin and its tree until the bus side's mean arrival matches the core
+side's. In run 11 that took 14 buffers (``BUFx4_ASAP7_75t_L``), which bring the
+mean to 504.1 ps against 512.9 ps on the core side.
 
 Behind the tree the constraints are read again, so that the port budgets count
 from the tree's mean arrival. From there on the BIST and shift modes are
 timed beside the functional one, each at the slow and fast corners, and every
 repair sees all six scenes.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, and M2 gives up a fifth of its tracks to the
+pin access of the spine's cells. Setup and hold are repaired on the global
+routes, with margins of 15 and 10 ps, before detailed routing. After it the
+wires are extracted, and where setup is under 10 ps or hold under 5 ps in any
+mode and corner, both are repaired on the extracted wires and the changed
+cells are routed incrementally. A second round follows where the first leaves
+a miss. The margins cover the few picoseconds by which sign-off's extraction
+can read worse than the flow's. Run 11's flow repaired hold alone at this
+point, and its layout needed no repair there. Fill cells then complete every
+row, so that the row rails run through.
 
 Timing reports
 --------------
@@ -346,46 +377,31 @@ through the synchronous reset.
 Runs
 ----
 
-The top flow was developed on a stand-in tile of 185 x 185 um. Run on the
-real tile abstract and views, with the spine RTL as retimed, it placed with
-the worst slack at a tile scan output, and the detailed router stopped at once
-because it found no access point on 386 tile pins:
+The top flow was developed on a stand-in tile of 185 x 185 um. In run 6, the
+first on the real tile abstract and views, placement had its worst slack at a
+tile scan output (-83.6 ps), and the detailed router stopped at once because
+it found no access point on 386 tile pins. These were the pins of the two
+mirrored tiles, which lay half a pitch off the M4 tracks. Moving those tiles
+onto the tracks cleared the route. Moving the tile scan ports to the foot of
+the column cleared the scan output paths at placement.
 
-.. code-block:: text
+The first routed layout of run 6 then failed sign-off's slack check in the
+test modes. In shift, 53 endpoints of the bridge missed hold by up to 330 ps,
+because the bus tree was 400 ps shorter than the core tree. In BIST, 41
+endpoints of the BIST sequencer missed setup by up to 197 ps, and
+``core_rst_n`` missed removal at the reset synchronizer by 120 ps in shift,
+because the flow repaired the functional mode alone. The ``hclk`` delay and
+the test modes in the repairs cleared all three. Sign-off's crossing check,
+which could not read the top's netlist before the scan enable names were
+mended, then found the ``hclk`` chain ending on a synchronizer's first stage,
+which the stitch now avoids. Run 6's last layout still failed seven slack
+items, on ``scan_in[71]`` (timed against ``core_clk`` then) and on the tile
+view's minimum period of 740 ps.
 
-   6_place: setup WNS -83.6 ps, TNS -132.1 ps, hold WNS -8.0 ps
-
-The pins without access were the pins of the two mirrored tiles, which lay
-half a pitch off the M4 tracks. Moving those tiles onto the tracks cleared
-the route. Moving the tile scan ports to the foot of the column cleared the
-scan output paths at placement.
-
-The first routed layout then failed sign-off's slack check in the test modes.
-In shift, 53 endpoints of the bridge missed hold by up to 330 ps, because the
-bus tree was 400 ps shorter than the core tree. In BIST, 41 endpoints of the
-BIST sequencer missed setup by up to 197 ps, and ``core_rst_n`` missed removal
-at the reset synchronizer by 120 ps in shift, because the flow repaired the
-functional mode alone. The ``hclk`` delay and the test modes in the repairs
-cleared all three. Sign-off's crossing check, which could not read the top's
-netlist before the scan enable names were mended, then found the ``hclk``
-chain ending on a synchronizer's first stage, which the stitch now avoids.
-
-==================================  ======================  ======================
-figure                              earlier flow, real      this flow
-                                    tile
-==================================  ======================  ======================
-placed WNS, TNS (slow, ideal        -83.6 ps, -132.1 ps     +30.3 ps, 0
-clocks)
-routed                              stopped, no access to   WNS -37.2 ps, TNS
-                                    386 tile pins           -37.2 ps, 0 DRC
-sign-off slack, routed              not reached             7 of 72 items fail
-                                                            (below)
-==================================  ======================  ======================
-
-Before the spine delay existed, we routed a placement of an earlier spine
-netlist with the tree as the tree builder left it, and then with the spine
-delay. The builder's tree was shallower on the spine side, which helps every
-port path, and left the tiles 75 ps late on extracted wires:
+Also in run 6, before the spine delay existed, we routed a placement of an
+earlier spine netlist with the tree as the tree builder left it, and then with
+the spine delay. The builder's tree was shallower on the spine side, which
+helps every port path, and left the tiles 75 ps late on extracted wires:
 
 ===========================  ======================  ======================
 routed figure (slow)         tree builder alone      balanced tree
@@ -398,60 +414,56 @@ worst path                   ``u_tile_nw/scan_out``  ``scan_in[71]``
 ``core_clk`` group           +13.2 ps                -9.9 ps
 ===========================  ======================  ======================
 
-The present run, on the spine RTL as committed with the tile's present views,
-gives these figures (slow corner unless stated):
+Run 11 rebuilt both levels from an empty build folder. Against run 6 (slow
+corner unless stated):
+
+================================  =======================  =======================
+figure                            run 6                    run 11
+================================  =======================  =======================
+die                               493.776 x 438.480 um     495.072 x 447.120 um
+placed WNS, TNS (ideal clocks)    +30.3 ps, 0              +29.5 ps, 0
+routed WNS, TNS (extracted)       -37.2 ps, -37.2 ps       +26.5 ps, 0
+routed hold                       +8.8 ps (func and        +9.8 ps (fast corner,
+                                  BIST), -68.3 ps (shift)  every mode)
+sign-off slack                    7 of 72 items fail       every item passes
+================================  =======================  =======================
+
+Run 11's layout in more detail:
 
 =======================================  ====================================
-figure                                   value
+figure (run 11)                          value
 =======================================  ====================================
-die                                      493.776 x 438.480 um
 channels between tiles                   4.344 um (NW to SW, NE to SE)
-utilization, cells and macros over core  84.5% (the tiles are 83.5% of it)
-spine cells over the spine's rows        4.5% at synthesis, 6.3% routed
-placed WNS by group (ideal clocks)       core_clk +30.3, tile_pins +328.3,
-                                         ports +51.6, scan_ports +45.5,
-                                         hclk +1,715.3 ps
-placed TNS                               0
-clock tree stage WNS by group            scan_ports -99.3, core_clk -25.7,
-                                         tile_pins -9.9, ports -6.4 ps
-routed WNS by group (extracted)          scan_ports -37.2, ports +20.2,
-                                         core_clk +25.3, tile_pins +59.7,
-                                         hclk +1,728.2 ps
-routed TNS                               -37.2 ps (``scan_in[71]`` alone)
-routed hold                              +8.8 ps (functional and BIST),
-                                         -68.3 ps (shift, ``scan_in[71]``
-                                         alone)
+utilization, cells and macros over core  84.5% (the tiles are 83.6% of it)
+spine cells over the spine's rows        4.4% at synthesis, 6.0% routed
+placed WNS by group (ideal clocks)       core_clk +30.4, tile_pins +297.3,
+                                         ports +31.0, scan_ports +29.5,
+                                         hclk +1,864.5 ps
+clock tree stage WNS by group            ports +10.2, core_clk +18.3,
+                                         scan_ports +18.4, tile_pins +53.5,
+                                         hclk +1,812.5 ps
+routed WNS by group (extracted)          ports +26.5, core_clk +32.1,
+                                         scan_ports +56.5, tile_pins +93.3,
+                                         hclk +1,771.5 ps
+TNS                                      0 at every stage
 global route overflow                    4 tracks on 4 edges, tightest spot
-                                         at 113% of what the detailed router
+                                         at 118% of what the detailed router
                                          can fill
 router DRC                               0
-hold buffers                             485 after the tree, 1,950 routed
+hold buffers                             333 at the tree stage, 950 at
+                                         routing
 run time, stage by stage                 floorplan 0.8, scan swap 0.5, grid
-                                         1.0, global placement 4.3, stitch
-                                         0.5, placement 11.1, clock tree
-                                         38.9, route 47.9 s before its
+                                         1.1, global placement 4.4, stitch
+                                         1.2, placement 12.2, clock tree
+                                         32.0, route 45.2 s before its
                                          reports
-run time, netlist to routed layout       about 2 minutes, pictures included
 =======================================  ====================================
 
-The routed netlist (``8_route.v``) is proved equal to the RTL by the
-equivalence check of the tools' make include, with ``scan_en`` held at 0.
-Sign-off's placement, macros and grid checks pass on the routed DEF, also with
-the power sources included, and its early run passes on the placed and on the
-routed DEF. Its routing check passes, and its clock check fails only on its
-pending row, which no longer covers a miss. Its slack check fails these
-items:
-
-=================================  ===========  ===================================
-item                               slack        cause
-=================================  ===========  ===================================
-setup/func/SS, setup/bist/SS       -49 ps       ``scan_in[71]`` to the first flop
-                                                of the ``hclk`` chain, one endpoint
-hold/shift/SS, TT, FF              -61, -42,    the same path
-                                   -32 ps
-min_period/func/SS,                -62 ps       the tile view's minimum period of
-min_period/bist/SS                              740 ps
-=================================  ===========  ===================================
+Run 11's whole sign-off run of the top ended SIGNOFF PASS on the final
+layout. Setup had +32.2 ps at the slow corner (``ev_out_ready`` into the
+``ev_out_`` head registers) and hold +10.9 ps at the fast corner, and the tile
+view's minimum period met the 678 ps cycle by 3.5 ps. The equivalence checker
+proved the final netlist equal to the RTL, with ``scan_en`` held at 0.
 
 Pictures are written to ``build/exedra_npu/reports``: the whole die after
 each stage (``8_route.png``), its cells and regions (``8_route_cells.png``)
@@ -460,35 +472,27 @@ and the centre of the spine (``8_route_centre.png``).
 Open points
 -----------
 
-- ``scan_in[71]`` and ``scan_out[71]`` carry the ``hclk`` chain but are
-  timed against ``core_clk``. In the functional and BIST modes the input's
-  100 ps budget counts from the core clock's mean arrival (about 550 ps), and
-  the crossing's maximum delay of 678 ps ignores clock latency but not that
-  reference, so the path to the chain's first flop misses setup whatever the
-  layout. In shift the same path misses hold, and repair can't pad it without
-  making the setup miss worse. At the other end, sign-off's crossing check
-  counts the chain's last flop into ``scan_out[71]`` as a crossing out of
-  ``hclk``. Both ports need their budgets against ``hclk``, or a written
-  exception.
-- A core tree of about 550 ps, as deep as the tiles' insertion delay, costs
-  every port path about 55 ps of OCV, because a port budget gets no credit for
-  the common clock path. ``ev_out_ready`` meets by 20 ps after routing, but
-  reaches the ``ev_out_`` head registers through six levels of logic, where
-  the specification (section South-edge buffers) has it select between two
-  next states at the flops.
-- The tile view's minimum period (740 ps against 678 ps) is the tile's to
-  close.
+- A port budget counts from the core tree's mean arrival and gets no credit
+  for the common clock path, so the OCV of a tree as deep as the tiles'
+  insertion delay comes off every port path. In run 11 the top's worst path,
+  from ``ev_out_ready`` to the ``ev_out_`` head registers, counted from
+  503.3 ps and was captured at 434.1 ps, and met by 26.5 ps after routing. It
+  passes six levels of logic, where the specification (section South-edge
+  buffers) has it select between two next states at the flops.
 - The tile is an odd number of M4 pitches tall. With a core height that is a
   multiple of 4.32 um rather than 2.16 um, the mirrored copies would need no
   shift.
-- The spine delay balances on the tree stage's wire estimate, and after
-  routing the balance has moved by up to 25 ps.
-- Sign-off's configuration does not include ``flow/top/power_sources.toml``
-  yet, so its grid and drop checks feed the grid from the M9 pins at the die
-  edge.
-- The crossing check also finds logic between the two stages of the request
-  synchronizer into the core clock (its synchronous reset), which is the
-  RTL's.
-- Hold repair pads many paths that meet hold narrowly, which adds about 1,450
-  buffers in the route stage.
-- No finishing stage yet: fill and the GDS merge are not run at the top.
+- The spine delay balances on the tree stage's wire estimate, and the flow
+  does not report the balance after routing, where it moved by up to 25 ps
+  in run 6.
+- Hold repair pads many paths that meet hold narrowly, 950 buffers at
+  routing in run 11.
+- Since run 11 the tile's port budgets are set per port (implementation note,
+  section Tile port budgets), and the route stage also repairs setup on
+  extracted wires. No whole run of the top has been made on either yet.
+
+Closed by run 11: ``scan_in[71]`` and ``scan_out[71]`` are timed against
+``hclk``, the tile views give a minimum period within the cycle, sign-off's
+configuration includes the power sources, the crossing check accepts the
+synchronous clear between the request synchronizer's stages (run 10), and the
+top is filled and its GDS merged with the tiles'.

@@ -471,11 +471,17 @@ Random start states
 -------------------
 
 Gate-level runs start from random flop and memory contents, so every run must
-also pass on the RTL from random state. We built the bench with Verilator's
-``--x-initial unique --x-assign unique`` and ran all twelve runs with
-``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N of 1 to 4, and
-once from all ones (``+verilator+rand+reset+1``). The bench judges no output
-before reset has acted and clears every tile before use.
+also pass on the RTL from random state. The bench judges no output before
+reset has acted and clears every tile before use. Sign-off's gate-level
+simulation runs all twelve runs on the synthesized and final netlists of both
+levels from seeds 1 to 3 and from all ones, and passed in run 11.
+
+On the RTL we built the bench with Verilator's ``--x-initial unique
+--x-assign unique`` and ran all twelve runs with ``+verilator+rand+reset+2``
+and ``+verilator+seed+N`` for N of 1 to 4, and once from all ones
+(``+verilator+rand+reset+1``). These runs were made by hand, and the passing
+set below once, on the RTL of commit 7ea0dda. No make target repeats them,
+and they have not been repeated since the RTL change of commit 5d5d53a.
 
 The tile's assertion ``queue_overflow`` in ``link_input`` first stopped every
 run of seed 1 at time 0, in ``u_tile_se``. It was disabled only by the tile's
@@ -483,33 +489,40 @@ registered reset, which holds a random 1 until the spine's reset reaches the
 tile, while the input register and queue count hold random values. With
 ``+verilator+noassert`` all runs of that seed passed. The assertion now skips
 queue states that correct operation after reset never holds. With that guard
-every run passes with seeds 1 to 4 and from all ones, and the runs ``idle``
+every run passed with seeds 1 to 4 and from all ones, and the runs ``idle``
 and ``credits`` with seeds 5 to 16. A random state that happens to look like
 a reset one can still fire it, with a small probability.
 
-The bench also passes every run in the team's four-state simulator, which
-starts from unknown values.
+In the four-state simulator, which starts from unknown values, all twelve
+runs passed once by hand on the RTL of commit 5d5d53a, with the bench before
+commit c0f35f7, and once more there from random register contents. No make
+target repeats them. In run 11 the simulator also ran ``workload`` and
+``idle`` on the RTL and on both levels' final netlists for the whole-block
+idle power (``make block-idle-power``), where registers start at random
+values and other nets at 0, and all four runs printed ``BENCH PASS``.
 
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic, at the top level and in the tile, and runs every run against each. The
-bars are 26 of 30 and 14 of 20. The first figures are those of the bench
-before the checks above, the second those of the bench as it stands. The RTL
-changed in between, so some of the draws differ.
+bars are 26 of 30 and 14 of 20. The first column gives the first draw, on the
+bench before the checks above, for which no run record was kept. The second
+gives the draws of commit 7ea0dda (the tile's draw gave the same in run 9),
+and the third run 11's whole sign-off runs. The RTL changed in between, so
+some of the draws differ.
 
-=====================  ============  ============
-level                  before        now
-=====================  ============  ============
-top, all modules       26 of 30      27 of 30
-top, control logic     14 of 20      16 of 20
-tile, all modules      29 of 30      30 of 30
-tile, control logic    17 of 20      18 of 20
-=====================  ============  ============
+=====================  ============  ==============  ============
+level                  first draw    commit 7ea0dda  run 11
+=====================  ============  ==============  ============
+top, all modules       26 of 30      27 of 30        27 of 30
+top, control logic     14 of 20      16 of 20        16 of 20
+tile, all modules      29 of 30      30 of 30        30 of 30
+tile, control logic    17 of 20      18 of 20        20 of 20
+=====================  ============  ==============  ============
 
 Two tile survivors of that draw got checks of their own afterwards, and the
-tile's draw then caught 30 of 30 and 20 of 20 (run 10, the draw's one
+tile's draw then caught 30 of 30 and 20 of 20 (runs 10 and 11, the draw's one
 equivalent mutant, a constant bit in the MAC lanes, being replaced):
 
 - ``u_emitter.flush_outstanding`` stuck at 0 issues a flush in every idle
@@ -541,8 +554,9 @@ Survivors of the earlier draws that the new checks kill:
 - a node of the second record's serializer tree (``idle``, wide records),
 - an accumulator write not blocked by ``test_mode`` in one tile (``bist``).
 
-Of the seven survivors of the last draw at the top level, two are killed by
-new checks, each seen to fail with the mutant applied to a copy of the RTL:
+Of the seven survivors of run 11's draw at the top level, two are killed by
+new checks (commit c0f35f7), each seen to fail with the mutant applied to a
+copy of the RTL:
 
 - the node of NE's pending-flush search that joins positions 72 to 79 into
   the prefix of 88 (``workload``, positions 73 and 88 alone pending). The
@@ -564,9 +578,8 @@ The survivors now, and why no port-level check sees them:
    * - channel shift register written in the first cycle of a reset
      - the access ends with that cycle and the reset, which the sequencer
        holds for at least 16 cycles, clears the register in the cycles
-       after, so the value never outlives the reset. A core reset swept over
-       every cycle of a CHAN write confirmed this on a copy of the RTL with
-       the mutant
+       after, so the value never outlives the reset. No bench run puts a
+       core reset inside a CHAN write, so this rests on the argument alone
    * - the last-sent macro read in every memory access
      - memory words are served only while the tile is stopped, when nothing
        reads the last-sent capture
@@ -582,26 +595,26 @@ The survivors now, and why no port-level check sees them:
      - the access data is steady for the whole access, so the value is the
        same
 
-The sign-off configuration still lists the top level's mutant check as
-pending, and the command fails the run because nothing fails under that row.
+Run 11's whole top run passed the mutant check with 27 of 30 and 16 of 20,
+inside the bars.
 
 Coverage
 --------
 
-The sign-off coverage check runs all twelve runs on the RTL.
+The sign-off coverage check runs all twelve runs on the RTL. Run 11's whole
+runs gave:
 
 ==========  ======================  ========================
 level       lines                   branches
 ==========  ======================  ========================
-top         992 of 992 (100%)       387 of 388 (99.7%)
+top         993 of 993 (100%)       393 of 394 (99.7%)
 tile        530 of 530 (100%)       199 of 200 (99.5%)
 ==========  ======================  ========================
 
 The branch not reached is the false arm of the guard around the tile's
 ``queue_overflow`` assertion in ``link_input``. Only a random start, before
 reset has acted, makes the guard false, and the coverage runs start from
-reset. The sign-off configuration still lists coverage as pending at both
-levels, and the command fails the run for the same reason as for mutants.
+reset.
 
 Figures
 -------
@@ -626,10 +639,14 @@ Not covered
 - The bench can't inject a macro fault, since it may not reach inside the
   design, so a failing BIST result is never seen. It takes a set bit of
   BIST_RESULT as a failed macro, which the interface note does not state.
-- Scan is not exercised: ``scan_en`` is held at 0, and ``test_mode`` is high
-  only for the check of the macro enables in ``bist``. What ``test_mode``
-  does to the mask macro is not seen, because its content shows only through
-  flushes that the stale read data of test mode makes unpredictable.
+- The bench does not exercise scan. ``scan_en`` is held at 0, and
+  ``test_mode`` is high only for the check of the macro enables in ``bist``.
+  The scan shift simulation of every chain at both levels
+  (``make scan-shift-tile scan-shift-top``, 16 tile and 72 top chains,
+  passed in run 11) shifts the chains, but no run takes capture cycles. What
+  ``test_mode`` does to the mask macro is not seen, because its content shows
+  only through flushes that the stale read data of test mode makes
+  unpredictable.
 - Exact event streams are checked only in the sparse runs and the directed
   cases. Elsewhere the output is held to the tallies and the rules above,
   which hold whatever the timing.
@@ -676,5 +693,5 @@ bench::
 ``make bench`` builds and runs all twelve. For random start states, add
 ``--x-initial unique --x-assign unique`` to the build and
 ``+verilator+rand+reset+2 +verilator+seed+N`` to each run. All twelve runs
-together take about 12 seconds in Verilator. The bench also runs
-in the team's four-state simulator.
+together take about 12 seconds in Verilator. The four-state runs above
+have no make target.
