@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] environment.sdc]
 #   lin_data                       311.0 ps            340 ps
 #   cfg_req cfg_we cfg_addr cfg_wdata   303.8 ps       330 ps
 #   bist_start                     331.0 ps            360 ps
-#   scan_in (the top's own 300 ps at the block port, then the feedthrough)
+#   scan_in (the block port's own 100 ps, then the feedthrough)
 #                                  350.7 ps            380 ps
 #   scan_out (likewise)            323.4 ps            350 ps
 #   rst_n lin_valid lout_credit    at most 225.8 ps    300 ps
