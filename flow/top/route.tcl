@@ -15,6 +15,62 @@ global_route -congestion_report_file $report_dir/8_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# SCAN FEEDTHROUGHS
+# A tile's scan output has 350 ps outside the tile at speed, and the block's
+# own port takes 100 ps of it, so the wire from the tile pin to the south edge
+# must stay within 250 ps. Repair sees the tile's actual delay, which is well
+# inside that budget, and left the north tiles' feedthroughs on BUFx2 cells,
+# 321.5 ps on top of the port's 100 ps in run 12. Every buffer between a tile
+# scan output and its port is therefore sized up.
+proc feedthrough_buffers {port} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set net [[$block findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+set sized 0
+foreach port [get_ports scan_out*] {
+  set name [get_name $port]
+  set buffers [feedthrough_buffers $name]
+  set source [[lindex $buffers end] findITerm A]
+  set source_net [$source getNet]
+  set from_tile 0
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match u_tile_* [[$iterm getInst] getName]]} {
+      set from_tile 1
+    }
+  }
+  if {!$from_tile} {
+    continue
+  }
+  foreach inst $buffers {
+    if {[[$inst getMaster] getName] ne $feedthrough_buffer} {
+      $inst swapMaster [[ord::get_db] findMaster $feedthrough_buffer]
+      incr sized
+    }
+  }
+}
+puts "route: $sized buffers on tile scan feedthroughs sized to $feedthrough_buffer"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

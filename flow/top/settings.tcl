@@ -53,6 +53,7 @@ set hold_margin 10                    ;# ps; 5 left an input port 0.3 ps short a
 set routed_hold_margin 5              ;# ps, on extracted wires
 set routed_setup_margin 10            ;# ps, on extracted wires
 set routed_repair_rounds 2
+set feedthrough_buffer BUFx6f_ASAP7_75t_L
 set test_modes {bist shift}           ;# timed and repaired beside func from the clock tree on
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set max_clock_delay_buffers 40
