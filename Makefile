@@ -275,22 +275,41 @@ ci:
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, a whole sign-off run at each, and the
 # project's own scripts for the targets that sign-off does not measure. It runs
-# outside CI for about three and a half hours, one step at a time because the whole runs
-# need most of the memory, and goes on past a failed step so that every miss
-# shows.
-SIGNOFF_STEPS := flow-tile flow-top signoff-tile signoff-top checks-layout \
-  scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist reset-x-bad \
-  check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing targets tile-budgets
+# outside CI for about two hours and goes on past a failed step, so that every
+# miss shows. After the two flows the whole runs go one after the other (the
+# top's levels check reads the tile's result), and the scripts run in a second
+# lane beside them, which the runs leave enough memory for. The budget table
+# reads the tile's run and the targets read both, so each waits for its run.
+# Each step's output is kept in build/signoff_steps/STEP.log.
+SIGNOFF_FLOWS := flow-tile flow-top
+SIGNOFF_RUNS := signoff-tile signoff-top
+SIGNOFF_SCRIPTS := checks-layout scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist \
+  reset-x-bad check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing
+SIGNOFF_STEPS := $(SIGNOFF_FLOWS) $(SIGNOFF_RUNS) $(SIGNOFF_SCRIPTS) tile-budgets targets
 SIGNOFF_TALLY := build/signoff_steps.txt
+SIGNOFF_LOGS := build/signoff_steps
 SIGNOFF_RUN_ARGS ?= --record
 
+define signoff_step
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(1) SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)" > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+	  result=passed; else result=FAILED; fi; \
+	echo "$$result $(1) $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_TALLY); \
+	touch $(SIGNOFF_LOGS)/$(1).done;
+endef
+
+define signoff_wait
+	while [ ! -f $(SIGNOFF_LOGS)/$(1).done ]; do sleep 30; done;
+endef
+
 signoff:
-	@rm -f $(SIGNOFF_TALLY); mkdir -p build; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"; then result=passed; else result=FAILED; fi; \
-	  echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_TALLY); \
-	done; \
+	@rm -rf $(SIGNOFF_TALLY) $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(foreach step,$(SIGNOFF_FLOWS),$(call signoff_step,$(step))) \
+	( $(foreach step,$(SIGNOFF_RUNS),$(call signoff_step,$(step))) ) & \
+	( $(foreach step,$(SIGNOFF_SCRIPTS),$(call signoff_step,$(step))) \
+	  $(call signoff_wait,signoff-tile) $(call signoff_step,tile-budgets) \
+	  $(call signoff_wait,signoff-top) $(call signoff_step,targets) ) & \
+	wait; \
 	echo "signoff: $$(grep -c '^passed' $(SIGNOFF_TALLY)) of $(words $(SIGNOFF_STEPS)) steps passed"; \
 	! grep -q '^FAILED' $(SIGNOFF_TALLY)
 
