@@ -215,7 +215,7 @@ The layouts of run 11 showed more on the top's side than the plan's
 estimates (per-tile budget table, "Tile budgets" in the integration note). At
 speed the spine took up to 311.0 ps to ``lin_data``, 303.8 ps to the
 configuration inputs and 331.0 ps to ``bist_start``, and the scan ports, which
-pass from the block's own ports with the top's 300 ps already spent, 350.7 ps
+pass from the block's own ports with their 100 ps already spent, 350.7 ps
 in and 323.4 ps out. The spine's capture registers are clocked after the
 tile's reference register, so the top needed tile outputs to hold 43.2 ps
 (link), 27.9 ps (configuration) and 24.1 ps (BIST) after the clock. In shift

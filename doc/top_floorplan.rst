@@ -303,10 +303,20 @@ Routing
 
 Signals are routed on M2 to M7, and M2 gives up a fifth of its tracks to the
 pin access of the spine's cells. Setup and hold are repaired on the global
-routes, with margins of 15 and 10 ps, before detailed routing. After it the
-wires are extracted, and where setup is under 10 ps or hold under 5 ps in any
-mode and corner, both are repaired on the extracted wires and the changed
-cells are routed incrementally. A second round follows where the first leaves
+routes, with margins of 15 and 10 ps, before detailed routing.
+
+The tiles' scan outputs pass straight to the block's ``scan_out`` ports. At
+speed a tile gives them 350 ps outside, and the block's own port takes 100 ps
+of it, so the wire from a tile pin to the south edge must stay within 250 ps.
+Repair sees the tile's actual delay, which is well inside its budget, and so
+left the north tiles' feedthroughs on ``BUFx2`` cells in run 12, 321.5 ps on
+top of the port's 100 ps (per-tile budget table). The
+route stage therefore sizes every buffer between a tile scan output and its
+port up to ``BUFx6f`` before detailed routing.
+
+After detailed routing the wires are extracted, and where setup is under
+10 ps or hold under 5 ps in any mode and corner, both are repaired on the
+extracted wires and the changed cells are routed incrementally. A second round follows where the first leaves
 a miss. The margins cover the few picoseconds by which sign-off's extraction
 can read worse than the flow's. Run 11's flow repaired hold alone at this
 point, and its layout needed no repair there. Fill cells then complete every
