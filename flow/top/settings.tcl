@@ -51,7 +51,7 @@ set clock_cluster_diameter 40
 set setup_margin 15                   ;# ps; sign-off read an input port path 15 ps worse than the flow
 set hold_margin 10                    ;# ps; 5 left an input port 0.3 ps short at sign-off
 set routed_hold_margin 5              ;# ps, on extracted wires
-set routed_setup_margin 10            ;# ps, on extracted wires
+set routed_setup_margin 35            ;# ps, on extracted wires
 set routed_repair_rounds 2
 set feedthrough_buffer BUFx6f_ASAP7_75t_L
 set test_modes {bist shift}           ;# timed and repaired beside func from the clock tree on
