@@ -7,18 +7,21 @@ failing case shows are kept. Rows R1 to R12 are that review. Rows S1 to S5 are
 a second round on the reset, stop, bridge, event port and BIST behaviour of the
 fixed plan. Rows F1 to F4 were found while deriving the sizes and budgets in the
 note "Floorplan, clocking, power and test". Rows C1 to C6 were found while
-reading the whole sign-off runs of run 10 and closing both levels in run 11.
+reading the whole sign-off runs of run 10 and closing both levels in run 11,
+and C7 and C8 while reading run 11's budget table and building runs 12 and
+13. The state is that after run 13.
 Testbench runs are named as the testbench names them (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 32 15
+   :widths: 5 36 8 29 14 8
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - State
    * - R1
      - ``core_rst_n`` is pulsed while a tile is idle and its root clock
        gate is closed. The synchronous reset sees no clock edge. Run bit,
@@ -29,6 +32,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        the gate is open throughout reset. The reset is held long enough to
        clear the gate latency and the pipeline.
      - run ``core_reset``, four-state reset simulation
+     - closed
    * - R2
      - A tile sends its last event, the emitter goes idle and the gate
        closes. The credit then returns on ``lout_credit`` and a counter on
@@ -39,6 +43,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        outstanding keep the gate open. The router gates follow the same
        rule.
      - run ``credits``
+     - closed
    * - R3
      - Software clears the run bit of a running tile to load new
        thresholds. Every access to a running tile is refused, including the
@@ -49,6 +54,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        that the pipeline reads are refused while the tile runs. A stop is
        complete when ``tile_idle`` is high with run 0.
      - run ``stop``
+     - closed
    * - R4
      - Four tiles run one layer and each has output for ``ev_out_``. One
        round-robin arbiter over five sources gives ``ev_in_`` one cycle in
@@ -58,6 +64,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - Each egress (four tile links and ``ev_out_``) has its own arbiter, so
        traffic into the tiles and out to the SoC moves in the same cycle.
      - run ``workload`` with output to ``ev_out_`` (``delta_cycles``)
+     - closed
    * - R5
      - The output link is busy and every other position's changes go to the
        mask. With two changed channels a flush, flushes in tap slots take one
@@ -68,6 +75,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        slot, so accumulation never loses a slot to output.
      - run ``workload`` (9 cycles a delta with the output link saturated,
        and every masked change emitted once input stops)
+     - closed
    * - R6
      - A plain two-flop synchronizer followed by synchronous reset keeps the
        ready logic live until the third edge after ``core_rst_n`` falls. An
@@ -78,6 +86,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        qualifies every core-domain ready.
      - run ``core_reset`` (reset in mid-traffic, access in the first cycle
        after release)
+     - closed
    * - R7
      - The AHB-Lite master starts a transfer at the first edge after
        ``hresetn`` rises. A synchronized reset holds the slave for two more
@@ -87,14 +96,17 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        resets the slave directly. An access to the core side while the core
        domain is in reset gets ERROR.
      - run ``ahb_reset``
+     - closed
    * - R8
      - Case analysis holds ``scan_en`` at 0 in ``func`` and ``bist`` and at 1
        in ``shift``. The sign-off constraint check rejects an inserted enable
        with one value in every mode, and the enable net is never timed.
      - medium
      - ``shift`` holds only ``test_mode``. ``scan_en`` stays free there and is
-       timed as a scan input with the 4 ns budget.
+       timed as a scan input with the shift budget (4 ns at the top, 5 ns at
+       the tile).
      - sign-off ``--early`` at both levels in all modes, full sign-off
+     - closed
    * - R9
      - The kit's SRAM views charge 1.345 pJ on each clock edge, about 4 mW a
        clock pin. The 29 macros of a tile then draw 214 mW in place of the
@@ -107,16 +119,18 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        a 40 um pitch for each rail, fed as points under each bump. The 3% is
        split as 0.8% in the tile and 2.2% at the top.
      - sign-off ``ir`` at both levels, sum of the two drops
+     - closed
    * - R10
      - The enable flop beside the root gate captured ``lin_valid`` and
        ``cfg_req`` directly. Its clock arrives about 300 ps before the mean
-       at the tile registers, outside the 30 ps allowed at port registers,
+       at the tile registers, outside the 33.9 ps allowed at port registers,
        and the budget for those inputs is 300 ps short.
      - medium
      - Those inputs are captured first by leaf registers on the ungated
        branch, so the enable flop has only internal inputs. Waking takes one
        cycle more, which the input queue absorbs.
      - sign-off ``clocks`` and port budgets at the tile
+     - closed
    * - R11
      - With ``LANES`` at 32 and macro counts scaled as required, a tile has 2
        weight macros (65,536 bits against the 129,024 of a 28 x 64 layer), 8
@@ -127,6 +141,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        channels and 2 x LANES positions, and the conflict stands as an open
        item if ``LANES`` is ever set below 64.
      - ``LANES`` is 64 in the sizing package, which tile synthesis reads
+     - closed at 64 lanes; a conflict of the requirements below 64
    * - R12
      - With "emit when the difference reaches the threshold" and a threshold
        of 0, every update of every channel emits an event of delta 0 and
@@ -134,6 +149,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - medium
      - A zero difference never makes an event.
      - run ``multicast`` with threshold 0 (no event of delta 0)
+     - closed
    * - S1
      - ``core_rst_n`` is released while the tiles are still in their
        pipelined reset. The router and the port readies leave reset first,
@@ -144,6 +160,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        master are held until every tile has entered reset, and released
        after the last tile's ``rst_n`` has risen.
      - run ``core_reset``
+     - closed
    * - S2
      - Software stops a tile under traffic. New events keep arriving and
        the tile never becomes idle, or a multicast event for it holds its
@@ -153,6 +170,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        tile finishes the event in progress, discards its queue returning the
        credits, and is stopped when idle with run 0.
      - runs ``stop`` and ``credits``
+     - closed
    * - S3
      - One clock domain is reset during an AHB-Lite access. The other side
        keeps its half of the handshake, and the next transfer gets the old
@@ -162,6 +180,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        passes on no request until the core side reports idle, and answers
        ERROR while the core domain is in reset.
      - runs ``ahb_reset`` and ``core_reset``
+     - closed
    * - S4
      - The router at the die centre is about 195 um of wire from the event
        pins. In a placed test path a flop 220 um from an output pin used 339
@@ -173,6 +192,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        registered readies. The wire to the router becomes a full-cycle path
        inside the die.
      - sign-off timing and port budgets at the top, flat timing check
+     - closed
    * - S5
      - BIST is started while a tile runs, or CTRL and loads are accepted
        during BIST. March patterns then overwrite live weights and sums, and
@@ -182,6 +202,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        and loads are refused during BIST. Software must reload the weights
        and clear the tiles after BIST.
      - run ``bist``
+     - closed
    * - F1
      - The plan's tile of 185 x 185 um at 62% leaves 8,580 um2 for cells.
        About 14,100 scan flops take 5,140 um2 of it, which leaves 0.062 um2
@@ -194,15 +215,17 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        x 209.52 um core, 216.00 x 213.84 um tile and a die of 495.07 x
        447.12 um (run 10, 62.0% placed).
      - floorplan check in CI (utilization), sign-off placement figures
+     - closed
    * - F2
      - Sixteen chains of at most 800 flops hold 12,800. The registers of the
        tile pipeline add up to about 14,100 flops (estimate), and the chains
        would reach about 880.
      - medium
-     - Open until the first tile synthesis gives the count. Above 12,800
-       flops the tile takes 20 chains and the top 88 scan ports each way,
-       and the sizing package and the interface note change with it.
+     - The first tile synthesis gave 12,720 flops, so 16 chains of at most
+       795 flops hold the tile, and the top keeps 72 scan ports each way.
      - chain length check of the tile flow, scan shift simulation
+       (``make scan-shift-tile scan-shift-top``)
+     - closed
    * - F3
      - Port budgets count from each level's mean clock arrival. If the top
        tree balances a tile clock pin like a register pin, the tile's
@@ -214,6 +237,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - The top tree clocks each tile pin early by the insertion delay of the
        tile, which its timing view records as the clock tree path.
      - sign-off hold at the top, flat timing check
+     - closed
    * - F4
      - ``fakeram_256x128`` has no write mask, and a WEIGHT word holds 4 of the
        16 lanes in a macro row. Writing word ``16 r + j`` straight into the
@@ -223,6 +247,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        writes it back, within the 16 cycles allowed for an access.
      - run ``workload`` (weights loaded word by word, results against the
        reference model)
+     - closed
    * - C1
      - After any reset, scan chains that end on data flops without reset drive
        unknown values on ``scan_out`` in functional operation: 4 tile chains
@@ -233,6 +258,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        synchronizer stage. No RTL change.
      - ``make reset-x-tile reset-x-top-netlist`` (every output port of both
        final netlists), run 11
+     - closed
    * - C2
      - With every output checked, ``ev_out_data`` is unknown after reset (the
        head register had no reset and loaded unknown upstream data while
@@ -245,6 +271,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - testbench checks of ``ev_out_data`` while ``ev_out_valid`` is low and
        of HRDATA under ERROR and wait states (all runs),
        ``make reset-x reset-x-top-netlist``
+     - closed
    * - C3
      - Idle power was measured on one tile at the typical corner, while the
        target holds for the whole engine at SS 0.63 V 100 C, where leakage is
@@ -255,6 +282,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        It is 4.9% (3.2% typical). The ungated spine registers and leakage
        at 100 C give most of the idle figure.
      - ``make block-idle-power targets``, run 11
+     - closed
    * - C4
      - Nothing showed that the top keeps to the 300 ps that each tile port is
        given outside the tile, on all four copies.
@@ -262,6 +290,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - A table of every tile instance, port group and mode, from flat timing
        on extracted parasitics, gives the top side's delay against the budget.
      - ``make tile-budgets`` (handoff/tile_budgets.csv), run 11
+     - closed
    * - C5
      - A small netlist change (the new chain ends) moved the tile's slack
        after the clock tree from -3.4 to -34.5 ps, and the routed tile ended
@@ -272,9 +301,37 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        within reach. The routed tile then read +3.5 ps in the flow and
        +9.3 ps at sign-off.
      - CI's tile flow (negative slack fails), run 11
+     - closed
    * - C6
      - The README named one run and commit beside figures of layouts that had
        only partial runs.
      - low
      - Every figure names the whole run and commit that gave it.
      - README, runs/11_closure.rst
+     - closed
+   * - C7
+     - Run 11's budget table found 72 of 120 rows over the tile's 300 ps
+       budget: the spine took up to 331.0 ps to ``bist_start``, the scan
+       ports carried the block's own 100 ps before their feedthrough, the
+       spine's capture registers needed tile outputs held 43.2 ps after the
+       clock, and in shift the test and mode pins took up to 552.7 ps on
+       top of the block's 4 ns. Flat timing of the same paths met.
+     - medium
+     - The tile's budgets are rederived per port with the top's share: the
+       run-11 top side plus at least 25 ps where it exceeded the
+       specification's figure (lin_data 340 ps, configuration inputs 330,
+       bist_start 360, scan_in 380, scan_out 350, test and mode pins 5 ns in
+       shift), and outputs held 70, 60 and 50 ps after the clock.
+     - ``make tile-budgets`` (a step of ``make signoff``), run 13 (all 120
+       timed rows hold)
+     - closed
+   * - C8
+     - On the tile of the rederived budgets the top's worst path, from
+       ``ev_out_ready`` to the egress buffer's head register, read +15.1 ps
+       on global routes and -8.9 ps on extracted wires. The flow repaired
+       only hold after routing.
+     - medium
+     - Setup and hold are repaired on extracted wires after detailed
+       routing, up to two rounds, to routed margins of 10 and 5 ps.
+     - CI's top flow (negative slack fails), run 13
+     - closed

@@ -267,9 +267,15 @@ across both levels. In run 11 sign-off met setup with +9.3 ps and hold with
 +17.6 ps in the tile and +32.2 ps and +10.9 ps in the top, and flat timing
 met with +4.4 ps and +8.5 ps, each the worst of every mode and corner.
 
-Each tile has 300 ps outside it on every port in func and BIST and 4 ns in
-shift, counted from its own mean clock arrival. Tile inputs are taken as
-driven by a ``BUFx4`` and outputs as loaded with 4 fF.
+Each tile has at least 300 ps outside it on every port in func and BIST and
+4 ns in shift, counted from its own mean clock arrival, and more where the
+top's side takes more: 340 ps on ``lin_data``, 330 ps on the configuration
+inputs, 360 ps on ``bist_start``, 380 ps on ``scan_in`` and 350 ps on
+``scan_out`` at speed, and 5 ns on the test and mode pins in shift. Tile
+outputs hold for 70 ps (link), 60 ps (configuration) and 50 ps (BIST) after
+the clock. The implementation note's "Tile port budgets" gives the reasons.
+Tile inputs are taken as driven by a ``BUFx4`` and outputs as loaded with
+4 fF.
 
 Tile budgets
 ------------
@@ -280,41 +286,12 @@ layouts on their extracted parasitics, setup at the slow corner and hold at
 the fast one, counted in the tile's own terms. A negative margin is a group
 whose top side breaks the tile's budget.
 
-Across the four tiles, with the tile of a negative margin in parentheses,
-run 11 gave:
-
-==================  ==============================  =============  ==============  =============
-group               tile ports                      setup, func    setup, shift    hold
-                                                    and BIST
-==================  ==============================  =============  ==============  =============
-link input          ``lin_valid``, ``lin_data``     -11.0 ps (SE)  +3,689.0 ps     +59.2 ps
-link output, in     ``lout_credit``                 +88.4 ps       +3,788.4 ps     +68.0 ps
-link output, out    ``lout_valid``, ``lout_data``,  +54.4 ps       +3,754.4 ps     -43.2 ps (SW)
-                    ``lin_credit``
-configuration, in   ``cfg_req``, ``cfg_we``,        -3.8 ps (NW)   +3,696.2 ps     +64.8 ps
-                    ``cfg_addr``, ``cfg_wdata``
-configuration, out  ``cfg_ack``, ``cfg_err``,       +147.3 ps      +3,847.3 ps     -27.9 ps (SE)
-                    ``cfg_rdata``, ``tile_idle``
-BIST, in            ``bist_start``, ``bist_mode``   -31.0 ps (SW)  -552.7 ps (NE)  +81.2 ps
-BIST, out           ``bist_done``, ``bist_fail``    +204.4 ps      +3,904.4 ps     -24.1 ps (SE)
-test, in            ``scan_in``, ``scan_en``,       -50.7 ps (SW)  -397.9 ps (NE)  +73.5 ps
-                    ``test_mode``
-test, out           ``scan_out``                    -23.4 ps (NW)  -223.4 ps (NW)  +63.6 ps
-reset               ``rst_n``                       +74.2 ps       +3,774.2 ps     +71.7 ps
-==================  ==============================  =============  ==============  =============
-
-72 of the 120 timed rows exceed their budget, so the split between the tile
-and the top does not hold yet. At speed the top takes up to 31.0 ps more
-than the 300 ps it gives each tile input, on link, configuration and BIST
-inputs. Tile outputs fall short of their hold budget by up to 43.2 ps,
-because the spine's capture registers are clocked after the tile's
-reference register. In shift the test and mode pins pass straight between
-the top's ports and the tiles, so the top's own 4 ns outside the block
-counts on top of the tile's 4 ns (``bist_mode`` 0.55 ns over, ``scan_en``
-0.40 ns, ``scan_out`` 0.22 ns). The scan ports have no function at speed.
-Flat timing across both levels meets setup and hold in every mode (run 11),
-so the paths themselves meet and only the budgets do not nest. Each row
-stays open until the tile's budgets are rederived with the top's share.
+Run 11, on the former 300 ps budgets, had 72 of its 120 timed rows over,
+while flat timing of the same paths met. The budgets were then rederived with
+the top's share (section Timing model). In run 13 all 120 timed rows keep to
+the tile's budget. The least margins are +7.7 ps on the NW tile's scan outputs
+at speed, +35.3 ps on the other setup rows and +26.6 ps at hold
+(``handoff/tile_budgets.csv`` gives every row).
 
 BIST map
 --------

@@ -33,4 +33,7 @@ record               level  stage reached     WNS (ps)  TNS (ns)  hold   overflo
 11_closure           tile   sign-off          +9.3      0         +17.6  -          0    15,833 um2
 11_closure           top    route (flow)      +26.5     0         +9.8   -          0    -
 11_closure           top    sign-off          +32.2     0         +10.9  -          0    1,960 um2
+12_release           tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
+12_release           top    route (flow)      +20.1     0         +13.2  -          0    -
+12_release           top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
 ===================  =====  ================  ========  ========  =====  =========  ===  ============
