@@ -17,7 +17,8 @@ change), so release 1.0 is not made yet (see Closed and open).
 
 The routed tile (written by `make doc/images/tile.png`); the routed top
 level, with the tiles drawn as their abstracts, is doc/images/top.png
-(written by `make top-route` as its route picture), both from run 11.
+(written by `make top-route` as its route picture), both from run 11
+(commit dc6d2cb).
 
 ## Targets
 
@@ -86,7 +87,9 @@ tools used besides are Verilator, OpenROAD, OpenSTA, KLayout and rumur.
 
 ## Closed and open
 
-Figures of this README come from run 13 where a row says so, else from run 11.
+Figures of this README come from run 13 where a row says so (tile layout of
+commit d704f50, top layout of commit b42bee6), else from run 11 (layouts of
+commit dc6d2cb, the tile's from commit 1154ae7).
 
 Closed: the specification, interface note and review table (every finding
 with its state); the RTL at full size, passing the twelve bench runs; the two
