@@ -8,8 +8,8 @@ a second round on the reset, stop, bridge, event port and BIST behaviour of the
 fixed plan. Rows F1 to F4 were found while deriving the sizes and budgets in the
 note "Floorplan, clocking, power and test". Rows C1 to C6 were found while
 reading the whole sign-off runs of run 10 and closing both levels in run 11,
-and C7 and C8 while reading run 11's budget table and building runs 12 and
-13. The state is that after run 13.
+and C7 to C9 while reading run 11's budget table and building runs 12 to 14.
+The state is that of release 1.0 (run 14).
 Testbench runs are named as the testbench names them (``+test=NAME``).
 
 .. list-table::
@@ -257,7 +257,7 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        sets, chosen for setup slack near the chain's end, and never on a
        synchronizer stage. No RTL change.
      - ``make reset-x-tile reset-x-top-netlist`` (every output port of both
-       final netlists), run 11
+       final netlists), runs 11 and 14
      - closed
    * - C2
      - With every output checked, ``ev_out_data`` is unknown after reset (the
@@ -279,9 +279,9 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - medium
      - Idle over full-load standard-cell power is measured for the whole
        block at the slow corner from the top's final netlist and parasitics.
-       It is 4.9% (3.2% typical). The ungated spine registers and leakage
+       It is 4.9% (3.2% typical) in run 14. The ungated spine registers and leakage
        at 100 C give most of the idle figure.
-     - ``make block-idle-power targets``, run 11
+     - ``make block-idle-power targets``, runs 11 and 14
      - closed
    * - C4
      - Nothing showed that the top keeps to the 300 ps that each tile port is
@@ -332,6 +332,19 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        only hold after routing.
      - medium
      - Setup and hold are repaired on extracted wires after detailed
-       routing, up to two rounds, to routed margins of 10 and 5 ps.
-     - CI's top flow (negative slack fails), run 13
+       routing, up to two rounds, to routed margins of 35 and 5 ps. The
+       setup margin is 35 ps, not 10, because flat timing counts the port
+       budget from the mean clock arrival of every register, the tiles'
+       included, and read that path 24 ps worse than the top's own timing.
+     - CI's top flow (negative slack fails), ``make flat-timing``, run 14
+     - closed
+   * - C9
+     - The top's record was renewed on a layout built before the last change
+       of the top flow (the routed setup margin), so the whole top run of
+       run 13 failed its comparison with the record on cell area (+3.6%) and
+       wire length (+2.3%), while every other check passed.
+     - low
+     - The record is renewed on the present layout, and the release runs
+       follow on that commit, from an empty build folder.
+     - the release run, run 14 (record compared at both levels)
      - closed

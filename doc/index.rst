@@ -16,3 +16,4 @@ camera SoC, built in ASAP7 at 1.475 GHz.
    protocol_models
    design_review
    integration
+   release

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``exedra_npu`` is handed to chip integration as one hard block in ASAP7. In
-run 11's layout it is |die outline|. Four hardened copies of ``npu_tile``
+run 14's layout it is |die outline|. Four hardened copies of ``npu_tile``
 (|tile outline| each, instances ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``
 and ``u_tile_se``) sit around the spine, which is flat in the top. Every
 signal pin is on the south edge on M5, facing the fabric. The block routes
@@ -10,11 +10,11 @@ signals up to M7 and uses M8 and M9 for its power grid alone. Its abstract
 blocks M1 to M9 over the whole outline, so no SoC wire may cross it. Ports
 and registers are given in the note "Interface of exedra-npu".
 
-Both levels are signed off in run 11, which built them from an empty build
-folder, the tile at commit 1154ae7 and the top at commit dc6d2cb with the
-same tile inputs. The whole sign-off run of each level ended SIGNOFF PASS, and
-the package described here was built from those layouts. Every figure below
-is run 11's.
+This note describes release 1.0 (commit 9816e78). Run 14, the release run,
+built both levels from an empty build folder in a fresh clone of that commit,
+and the whole sign-off run of each level ended SIGNOFF PASS with the release
+bars. The package described here was built from those layouts. Every figure
+below is run 14's.
 
 Outline and pins
 ----------------
@@ -24,9 +24,10 @@ tile widths plus the spine column, whose width follows the synthesized area
 of the spine's centre units on a 0.432 um grid. The height is the south strip
 for the pins, two tile heights and the 4.344 um channel between the north and
 south tiles. The note "Top floorplan" (section Outline) gives the rules.
-Run 11's die is 495.072 x 447.120 um, as in run 10, and keeps the die area
-goal set at RTL freeze (at most 221,357 um2). A spine that synthesizes one
-grid step smaller makes the die 0.432 um narrower.
+Run 14's die is 494.208 x 447.120 um (220,970 um2), inside the die area goal
+set at RTL freeze (at most 221,357 um2). A tile or spine that synthesizes one
+grid step smaller makes the die narrower, as the rederived tile budgets did
+by 0.864 um against run 11.
 
 The pins are placed in groups from west to east with ``core_clk`` on the
 spine's centre line, so their x positions move with the die width. The SoC
@@ -48,8 +49,8 @@ Power
 The SoC feeds the grid from 16 um bumps on M9. They stand on a 20 um grid,
 in a checkerboard centred on the die, with VDD where both the column and the
 row index are even and VSS where both are odd. Each rail therefore has a bump
-every 40 um in x and y. On run 11's die that gives 24 columns from x =
-17.54 um and 22 rows from y = 13.56 um, 132 bumps of each rail.
+every 40 um in x and y. On run 14's die that gives 24 columns from x =
+17.10 um and 22 rows from y = 13.56 um, 132 bumps of each rail.
 
 ======  ===================================================  ===============================
 layer   shape                                                joined to
@@ -76,17 +77,17 @@ clocking, power and test" (section Power and IR drop) derives the split.
 =================================  ======  ==========================================
 figure                             limit   value
 =================================  ======  ==========================================
-tile drop, VDD and VSS             0.8%    0.36%, 0.30%
-top drop, VDD and VSS              2.2%    1.62% (11.4 mV), 1.61% (11.3 mV)
-sum of both levels, VDD and VSS    3%      1.98%, 1.91%
-tile power                                 61.6 mW
-block power                                252.7 mW, 246.5 mW of it in the four tiles
+tile drop, VDD and VSS             0.8%    0.36%, 0.36%
+top drop, VDD and VSS              2.2%    1.51% (10.6 mV), 1.66% (11.6 mV)
+sum of both levels, VDD and VSS    3%      1.87%, 2.02%
+tile power                                 60.7 mW
+block power                                248.9 mW, 242.9 mW of it in the four tiles
 =================================  ======  ==========================================
 
 The worst VDD drop lies in ``u_tile_nw`` and the worst VSS drop in
-``u_tile_se``. The block draws about 360 mA at 0.7 V, or 2.7 mA a bump. In
-idle the whole block draws 4.85% of its full-load power at the slow corner
-and 3.16% at the typical one. The power figures rest on the specified SRAM
+``u_tile_se``. The block draws about 356 mA at 0.7 V, or 2.7 mA a bump. In
+idle the whole block draws 4.92% of its full-load standard-cell power at the
+slow corner and 3.21% at the typical one. The power figures rest on the specified SRAM
 power (3 mW for each active 256x128 macro, 1.5 mW for each 128x64 macro), so
 they and the drop are estimates.
 
@@ -194,12 +195,12 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's port registers.
 The package lists that arrival for each corner and clock
-(``exedra_npu_clock_arrival.csv``). In run 11's package it is 462.4 ps for
-``core_clk`` and 453.7 ps for ``hclk`` at the slow corner, and 270.6 and
-270.0 ps at the fast corner. The timing model does not carry it, so the SoC
+(``exedra_npu_clock_arrival.csv``). In run 14's package it is 400.8 ps for
+``core_clk`` and 423.5 ps for ``hclk`` at the slow corner, and 241.3 and
+251.5 ps at the fast corner. The timing model does not carry it, so the SoC
 must clock its registers on these ports that much after the block's clock
 pins, as for any block with its own clock tree. At sign-off every port
-register's clock lay within 13.6 ps of the mean on ``core_clk`` and 13.8 ps
+register's clock lay within 5.3 ps of the mean on ``core_clk`` and 0.5 ps
 on ``hclk`` at the slow corner.
 
 ========================================  ============  ===========  ============  ==========
@@ -233,24 +234,24 @@ reads the block's slow timing model into a wrapper of its own, in a fresh
 timing session for each mode, with the SoC's port registers clocked at the
 block's mean clock arrival. It refuses a package that differs from its
 manifest. ``make handoff-check-bad`` asks the event streams for a whole core
-period outside, and must fail. On run 11's package (layouts of commit
-dc6d2cb) the check gave, in ps at the worst port of each group:
+period outside, and must fail. On run 14's package (layouts of commit
+9816e78) the check gave, in ps at the worst port of each group:
 
 =====  ====================  =====  ======  ============  ==========
 mode   group                 ports  budget  setup slack   hold slack
 =====  ====================  =====  ======  ============  ==========
-func   event inputs          34     300     57.4          67.8
-func   event outputs         34     300     142.8         105.7
-func   bus inputs            61     1,100   709.5         73.5
-func   bus outputs           34     1,100   908.9         171.7
-shift  core inputs           108    4,000   2,978.7       67.8
-shift  core outputs          105    4,000   5,294.5       105.7
-shift  bus inputs            62     4,000   5,059.5       73.5
-shift  bus outputs           35     4,000   5,258.9       171.7
+func   event inputs          34     300     52.7          69.7
+func   event outputs         34     300     123.9         110.4
+func   bus inputs            61     1,100   808.3         72.7
+func   bus outputs           34     1,100   942.9         169.2
+shift  core inputs           108    4,000   3,654.9       69.7
+shift  core outputs          105    4,000   5,265.4       110.4
+shift  bus inputs            62     4,000   5,158.3       72.7
+shift  bus outputs           35     4,000   5,292.9       169.2
 =====  ====================  =====  ======  ============  ==========
 
 BIST gives the same figures as func. The worst setup port is ``ev_out_ready``
-among the event inputs and ``scan_en`` in shift. ``core_rst_n`` and the scan
+among the event inputs and ``bist_mode`` in shift. ``core_rst_n`` and the scan
 ports are left untimed in func and BIST, and in shift the model gives
 ``core_rst_n`` its setup arc but not its removal.
 
@@ -263,9 +264,9 @@ mission constraints without their driving cells. Otherwise the driver of the
 clock port would be counted into every arc. The mission constraints hold no
 test pin, so one model serves every mode. Inside the block each tile is timed
 by its own views, and the flat timing check of the project covers the paths
-across both levels. In run 11 sign-off met setup with +9.3 ps and hold with
-+17.6 ps in the tile and +32.2 ps and +10.9 ps in the top, and flat timing
-met with +4.4 ps and +8.5 ps, each the worst of every mode and corner.
+across both levels. In run 14 sign-off met setup with +8.0 ps and hold with
++13.2 ps in the tile and +27.9 ps and +11.9 ps in the top, and flat timing
+met with +2.3 ps and +13.9 ps, each the worst of every mode and corner.
 
 Each tile has at least 300 ps outside it on every port in func and BIST and
 4 ns in shift, counted from its own mean clock arrival, and more where the
@@ -288,7 +289,7 @@ whose top side breaks the tile's budget.
 
 Run 11, on the former 300 ps budgets, had 72 of its 120 timed rows over,
 while flat timing of the same paths met. The budgets were then rederived with
-the top's share (section Timing model). In run 13 all 120 timed rows keep to
+the top's share (section Timing model). In run 14 all 120 timed rows keep to
 the tile's budget. The least margins are +7.7 ps on the NW tile's scan outputs
 at speed, +35.3 ps on the other setup rows and +26.6 ps at hold
 (``handoff/tile_budgets.csv`` gives every row).
@@ -306,7 +307,7 @@ Memory BIST runs March C- on all 116 macros at once. The sequence is:
 5. Drive ``bist_mode`` low, reload the weights and clear every tile.
 
 A pass takes 2,567 core cycles against the 4,000 of the specification (bench
-run ``bist``, run 11), and BIST_STATUS gives the count in bits 31 to 16. While
+run ``bist``, run 14), and BIST_STATUS gives the count in bits 31 to 16. While
 ``bist_mode`` is high ``ev_in_ready`` stays low, and CTRL and every "stopped"
 word of a tile get ERROR.
 
@@ -425,8 +426,8 @@ The lists are committed in ``handoff/`` with ``soc_check.txt`` and
 make target                      writes
 ===============================  ===============================================================
 ``make signoff``                 both levels from the sources to GDS, both whole sign-off runs
-                                 and the project's own checks (about three hours)
-``make handoff HANDOFF_RUN=11``  the package in ``build/handoff`` and ``handoff/manifest.csv``
+                                 and the project's own checks (about two hours)
+``make handoff HANDOFF_RUN=14``  the package in ``build/handoff`` and ``handoff/manifest.csv``
 ``make handoff-check``           ``handoff/soc_check.txt``, the port check above
 ``make tile-budgets``            ``handoff/tile_budgets.csv``
 ``make bist-map``                ``handoff/bist_map.csv``

@@ -474,7 +474,7 @@ Gate-level runs start from random flop and memory contents, so every run must
 also pass on the RTL from random state. The bench judges no output before
 reset has acted and clears every tile before use. Sign-off's gate-level
 simulation runs all twelve runs on the synthesized and final netlists of both
-levels from seeds 1 to 3 and from all ones, and passed in run 11.
+levels from seeds 1 to 3 and from all ones, and passed in runs 11 and 14.
 
 On the RTL we built the bench with Verilator's ``--x-initial unique
 --x-assign unique`` and ran all twelve runs with ``+verilator+rand+reset+2``
@@ -509,17 +509,18 @@ logic, at the top level and in the tile, and runs every run against each. The
 bars are 26 of 30 and 14 of 20. The first column gives the first draw, on the
 bench before the checks above, for which no run record was kept. The second
 gives the draws of commit 7ea0dda (the tile's draw gave the same in run 9),
-and the third run 11's whole sign-off runs. The RTL changed in between, so
+the third run 11's whole sign-off runs and the fourth those of run 14, the
+release run, on the same draw. The RTL changed in between, so
 some of the draws differ.
 
-=====================  ============  ==============  ============
-level                  first draw    commit 7ea0dda  run 11
-=====================  ============  ==============  ============
-top, all modules       26 of 30      27 of 30        27 of 30
-top, control logic     14 of 20      16 of 20        16 of 20
-tile, all modules      29 of 30      30 of 30        30 of 30
-tile, control logic    17 of 20      18 of 20        20 of 20
-=====================  ============  ==============  ============
+=====================  ============  ==============  ============  ============
+level                  first draw    commit 7ea0dda  run 11        run 14
+=====================  ============  ==============  ============  ============
+top, all modules       26 of 30      27 of 30        27 of 30      28 of 30
+top, control logic     14 of 20      16 of 20        16 of 20      17 of 20
+tile, all modules      29 of 30      30 of 30        30 of 30      30 of 30
+tile, control logic    17 of 20      18 of 20        20 of 20      20 of 20
+=====================  ============  ==============  ============  ============
 
 Two tile survivors of that draw got checks of their own afterwards, and the
 tile's draw then caught 30 of 30 and 20 of 20 (runs 10 and 11, the draw's one
@@ -596,13 +597,15 @@ The survivors now, and why no port-level check sees them:
        same
 
 Run 11's whole top run passed the mutant check with 27 of 30 and 16 of 20,
-inside the bars.
+inside the bars. Run 14's, on the same draw, caught 28 of 30 and 17 of 20,
+and its five survivors are exactly the five above (numbers 6, 9, 92, 106 and
+109 of the draw).
 
 Coverage
 --------
 
-The sign-off coverage check runs all twelve runs on the RTL. Run 11's whole
-runs gave:
+The sign-off coverage check runs all twelve runs on the RTL. The whole runs
+of run 11 and of run 14 gave the same figures:
 
 ==========  ======================  ========================
 level       lines                   branches
@@ -643,7 +646,7 @@ Not covered
   ``test_mode`` is high only for the check of the macro enables in ``bist``.
   The scan shift simulation of every chain at both levels
   (``make scan-shift-tile scan-shift-top``, 16 tile and 72 top chains,
-  passed in run 11) shifts the chains, but no run takes capture cycles. What
+  passed in run 14) shifts the chains, but no run takes capture cycles. What
   ``test_mode`` does to the mask macro is not seen, because its content shows
   only through flushes that the stale read data of test mode makes
   unpredictable.

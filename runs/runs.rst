@@ -36,4 +36,6 @@ record               level  stage reached     WNS (ps)  TNS (ns)  hold   overflo
 12_release           tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
 12_release           top    route (flow)      +20.1     0         +13.2  -          0    -
 12_release           top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
+13_release_1_0       tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
+13_release_1_0       top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
 ===================  =====  ================  ========  ========  =====  =========  ===  ============

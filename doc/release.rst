@@ -1,0 +1,121 @@
+Release 1.0
+===========
+
+Release 1.0 of exedra-npu is commit 9816e78. It holds the RTL as frozen at
+commit 6979852 with the one change of commit 5d5d53a (reset of the event
+output's head register and of ``ahb_hrdata``), the tile constraints with the
+per-port budgets of commit 160d278, the top flow with setup repaired after
+routing to a 35 ps margin (commit b42bee6), and the record that the whole
+runs compare with (commit 9816e78). Later commits change only documents,
+generated tables, the layout pictures and the notes on the team's tools.
+
+Run 14 is the release run. From an empty build folder in a fresh clone of
+commit 9816e78 we ran ``make signoff SIGNOFF_RUN_ARGS=--release``, which built
+both levels from the RTL to GDS, ran each level's whole sign-off with the
+release bars and ran every script of the project. ``make handoff
+HANDOFF_RUN=14`` then packed the hand-off from that clone's layouts.
+
+::
+
+    SIGNOFF PASS npu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS exedra_npu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 19 of 19 steps passed
+
+Targets
+-------
+
+Every figure is run 14's, and every limit is the specification's.
+
+=======================================  ======================================  ==========================================
+target                                   limit                                   run 14
+=======================================  ======================================  ==========================================
+core clock, tile, every mode and corner  678 ps (1.475 GHz), hold 8 ps           setup +8.0 ps, hold +13.2 ps
+core clock, top, every mode and corner   678 ps, hold 8 ps                       setup +27.9 ps, hold +11.9 ps
+flat timing across both levels           every mode, SS and FF                   setup +2.3 ps, hold +13.9 ps,
+                                                                                 shift setup +3.61 ns
+per-tile budgets                         the tile's port budgets, per port       all 120 timed rows hold, least
+                                                                                 +7.7 ps (NW scan outputs at speed)
+input deltas retired per tile            at most 9 cycles                        9.00 (bench run ``workload``)
+tile output to another tile's input      at most 6 cycles                        5 (bench run ``latency``)
+BIST of all 116 macros                   at most 4,000 core cycles               2,567, each result read over AHB-Lite
+flops per scan chain                     at most 800                             795 (tile), 113 to 366 (spine), every
+                                                                                 chain shifts in simulation
+outputs known after reset                no output unknown                       none at either level
+tile utilization at RTL freeze           62%                                     62.1% placed (65.1% routed)
+channels between tiles                   at most 10 um                           4.3 um
+outline                                  tile 46,190 um2, die 221,357 um2        46,097 um2 and 220,970 um2
+static IR drop, sum of both levels       3% a rail                               1.87% VDD, 2.02% VSS
+SLVT share                               at most 25% of cells                    0% of 474,868 cells
+idle standard-cell power                 at most 15% of full load, SS            4.92% (13.10 of 266.31 mW),
+                                                                                 3.21% at TT
+test logic at macro read data            none                                    none in 2,112 read data bits
+mutants                                  sign-off bars (26 of 30, 14 of 20)      tile 30 and 20, top 28 and 17
+coverage                                 sign-off bars                           lines 100% at both levels, branches
+                                                                                 99.5% (tile) and 99.7% (top)
+=======================================  ======================================  ==========================================
+
+The layouts of run 14 are those of run 13 (the same DEF, netlists and
+parasitics at both levels, from the same inputs; the GDS files differ only
+in the time stamps of their library and cell records), and so is every
+timing, power, drop and budget figure. The
+tile is 215.568 x 213.840 um and the die 494.208 x 447.120 um. The block's
+power is 248.9 mW, 242.9 mW of it in the four tiles, at 60.7 mW each.
+
+Each whole run compares its figures with the record in runs/signoff.csv
+(34 figures for the tile, 35 for the top, all within the record's 2%). The
+tile's recorded figures are run 11's. The top's size, placement, routing and
+timing figures were recorded on run 13's layout, and its power and bench
+figures are run 11's.
+
+Hand-off
+--------
+
+The package (``make handoff``) holds the top GDS, the top abstract, the top's
+Liberty at the slow, typical and fast corners, the top netlist, one SPEF a
+corner, one SDC a mode, the tile abstract and its Liberty at each corner, the
+per-tile budget table, the BIST map and the scan chain list.
+``handoff/manifest.csv`` lists every file with its size, SHA-256, the run and
+the commits, and ``handoff/soc_check.txt`` gives the timing check of the top's
+model as the SoC loads it. The integration note describes the package, its
+pins, budgets, BIST sequence and scan chains.
+
+Open items and weaknesses
+-------------------------
+
+- Estimates. The SRAM macros are the kit's stand-ins, with typical-only
+  timing views (a 10% derate) and the specification's assumed power (3 mW for
+  each active 256x128 macro, 1.5 mW for each 128x64 macro). Every path
+  through a macro, the power figures, the static drop and the idle ratio
+  rest on them. The drop analysis is static, with ideal supplies at the bump
+  points, and glitch power is left out of the activity.
+- What sign-off did not check. ASAP7 has no LVS deck, so LVS traces the
+  GDS's metal and vias to the cells' pins and extracts no device, and the top
+  traces the tiles to their pins only. DRC ran on 97 of the tile's 484
+  windows and 450 of the die's 2,250, and leaves out the rules that stock
+  blocks break too. The kit has no antenna rules. The equivalence check
+  compares with ``scan_en`` at 0 and leaves the scan outputs out, and 1,659
+  of the tile's 42,438 compare points rest on 20,000 random cycles instead of
+  a proof. ``bist_mode`` is listed as static with a reason, which the
+  crossing check does not verify. One set of RC rules serves every corner.
+- The scan-output budget of the tile holds by +7.7 ps (NW tile at speed),
+  where the scan ports carry no function.
+- Five top mutants of the sign-off's draw survive (numbers 6, 9, 92, 106 and
+  109). The verification note argues that none changes a port, and one of
+  them (the channel shift register written in the first cycle of a reset)
+  rests on that argument alone, since no run puts a core reset inside a CHAN
+  write.
+- The testbench takes no scan capture cycles and can't inject a macro
+  fault, so a failing BIST result is never seen. The flush check of the
+  ``latency`` run rests on the present credit return timing and could stop
+  reaching its case, while still passing, if that changes.
+- The RTL runs from random and unknown start states were made by hand (on
+  commits 7ea0dda and 5d5d53a) and have no make target.
+- ``ahb_htrans[0]`` is not decoded, so BUSY is taken as IDLE and SEQ as
+  NONSEQ, and the slave takes one transfer at a time.
+- Flat timing, the per-tile budget table and the one-tile idle power run in
+  open tools. The budget table has a recorded reason (the router's timer
+  takes an output delay's reference pin at the other edge), and flat timing
+  another (its constraint check lists the unread ``ahb_htrans[0]`` as an
+  unconstrained endpoint). The one-tile idle power has not been tried with
+  the team's tools; the whole-block idle figure, which the target reads, is
+  made with them.
