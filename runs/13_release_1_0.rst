@@ -60,7 +60,10 @@ table, beside the top's run).
 The top's five surviving mutants are numbers 6, 9, 92, 106 and 109 of the
 draw, the five that the verification note argues. The hand-off package,
 its SoC-side check and the pin table were made from this clone's layouts and
-committed as generated. CI (``.ci/run`` on a clean clone of commit a628494,
+committed as generated. ``make handoff HANDOFF_RUN=14`` in the release
+clone itself gave the same size and SHA-256 for 19 of the 20 files. The
+budget table differed only in its first line, which names run 13 in that
+commit and run 14 here. CI (``.ci/run`` on a clean clone of commit a628494,
 empty HOME) passed 16 of 16 steps in 1,638 s.
 
 Open and unchecked
