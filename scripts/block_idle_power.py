@@ -4,14 +4,17 @@ import json
 import os
 import re
 import shlex
+import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-from idle_power import BENCH_TOP, HARNESS, PERIOD_NS, ROOT, TILE_INSTANCES, PowerError, run  # noqa: E402
-
+ROOT = Path(__file__).resolve().parent.parent
+HARNESS = ROOT / "scripts" / "idle_power"
 BLOCK_HARNESS = ROOT / "scripts" / "block_idle_power"
+BENCH_TOP = "exedra_npu_tb"
+TILE_INSTANCES = ["u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se"]
+PERIOD_NS = "0.678"
 SCOPE = [BENCH_TOP, "dut"]
 CORNERS = {"slow": "SS", "typical": "TT"}
 CORNER_NAMES = {"slow": "SS 0.63 V 100 C", "typical": "TT 0.70 V 25 C"}
@@ -20,6 +23,22 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"(SDF|DFF)")
 WORKLOAD_WINDOW = ["+window_first_event=200", "+window_last_event=800"]
 MIN_ANNOTATED = 0.99
+
+
+class PowerError(Exception):
+    pass
+
+
+def run(command, log, timeout, env=None, cwd=ROOT):
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=cwd, env=env)
+        except subprocess.TimeoutExpired:
+            raise PowerError(f"{command[0]} timed out after {timeout} s, see {log}")
+    if result.returncode != 0:
+        raise PowerError(f"{Path(command[0]).name} exited {result.returncode}, see {log}")
+    return Path(log).read_text(errors="replace")
 
 
 # NETLISTS

@@ -3,54 +3,23 @@ import argparse
 import json
 import os
 import re
-import subprocess
+import shlex
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-HARNESS = ROOT / "scripts" / "idle_power"
-BENCH_TOP = "exedra_npu_tb"
-TILE_INSTANCES = ["u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se"]
-PERIOD_NS = "0.678"
+from block_idle_power import (BENCH_TOP, HARNESS, ROOT, TILE_INSTANCES, WORKLOAD_WINDOW, PowerError, bench_run,
+                              cell_pins, corner_libraries, option_file, read_saif, run, same_window, write_scope)
+
 KIT_MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-                   "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+                   "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+                   "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
-
-
-class PowerError(Exception):
-    pass
-
-
-def run(command, log, timeout, env=None, cwd=ROOT):
-    with open(log, "w") as stream:
-        try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout,
-                                    cwd=cwd, env=env)
-        except subprocess.TimeoutExpired:
-            raise PowerError(f"{command[0]} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise PowerError(f"{Path(command[0]).name} exited {result.returncode}, see {log}")
-    return Path(log).read_text(errors="replace")
+POWER_FIELDS = ("internal", "switching", "leakage", "total")
+MIN_ANNOTATED = 0.95
 
 
 # SIMULATION SOURCES
-def module_names(text):
-    return set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
-
-
-def kit_cell_models(platform_dir, defined, out):
-    """Combinational kit models without the sequential UDPs that the simulator can't take."""
-    blocks = []
-    for name in KIT_MODEL_FILES:
-        text = (Path(platform_dir) / "verilog" / "stdcell" / name).read_text()
-        for match in re.finditer(r"^\s*module\s+(\w+).*?^\s*endmodule", text, re.M | re.S):
-            if match.group(1) not in defined:
-                defined.add(match.group(1))
-                blocks.append(match.group(0).strip())
-    out.write_text("\n\n".join(blocks) + "\n")
-
-
 def gate_netlist(netlist, out):
     """The tile netlist as module npu_tile_gates, with every cell on the RVT models.
 
@@ -73,91 +42,90 @@ def top_copy(rtl, instance, out):
     out.write_text(text)
 
 
-def build(name, sources, work, threads, gates):
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "-j", str(threads),
-               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--trace-saif", "--trace-underscore", "--top-module", BENCH_TOP,
-               "-Mdir", str(work / f"{name}_obj")]
-    if gates:
-        command += ["--x-initial", "unique", "--x-assign", "unique"]
-    command += [str(path) for path in sources]
-    run(command, work / f"{name}_build.log", timeout=3600)
-    return work / f"{name}_obj" / f"V{BENCH_TOP}"
+# PIN ACTIVITY
+def port_bits(netlist, module):
+    """Bit names of a module's ports, as the activity file spells them."""
+    text = Path(netlist).read_text()
+    body = re.search(rf"^\s*module\s+{module}\b(.*?)^\s*endmodule", text, re.M | re.S)
+    if not body:
+        raise PowerError(f"{netlist} has no module {module}")
+    bits = []
+    for msb, lsb, name in re.findall(r"^\s*(?:input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;",
+                                     body.group(1), re.M):
+        if msb:
+            step = 1 if int(lsb) >= int(msb) else -1
+            bits += [f"{name}[{index}]" for index in range(int(msb), int(lsb) + step, step)]
+        else:
+            bits.append(name)
+    return bits
 
 
-# BENCH RUNS
-def bench_run(binary, test, window, work, name, seed):
-    saif = work / f"{name}.saif"
-    command = [str(binary), f"+test={test}", f"+period_ns={PERIOD_NS}", "+verilator+quiet",
-               "+verilator+rand+reset+2", f"+verilator+seed+{seed}", f"+saif={saif}"] + window
-    log = run(command, work / f"{name}.log", timeout=3600, cwd=work)
-    lines = [line for line in log.splitlines() if not line.startswith("- ")]
-    if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in log:
-        raise PowerError(f"the {name} run did not pass, see {work / f'{name}.log'}")
-    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)", log, re.M))
-    opened = re.search(r"^SAIF open_ps (\d+)", log, re.M)
-    closed = re.search(r"^SAIF close_ps (\d+)", log, re.M)
-    cycles = re.search(r"^WINDOW cycles (\d+)", log, re.M)
-    tiles = {int(tile): (int(busy), int(inputs))
-             for tile, busy, inputs in re.findall(r"^WINDOW tile (\d) busy (\d+) inputs (\d+)", log, re.M)}
-    if not (opened and closed and cycles) or len(tiles) != len(TILE_INSTANCES):
-        raise PowerError(f"the {name} run printed no complete window, see {work / f'{name}.log'}")
-    return {"saif": saif, "figures": figures, "open_ps": int(opened.group(1)), "close_ps": int(closed.group(1)),
-            "cycles": int(cycles.group(1)), "tiles": tiles}
-
-
-def fix_saif(path, open_ps, close_ps):
-    """Gives the SAIF the window's duration, since the writer counts T0 from time zero."""
-    duration = close_ps - open_ps
-    text = path.read_text()
-    if "(TIMESCALE 1ps)" not in text:
-        raise PowerError(f"{path} is not in picoseconds")
-    text = re.sub(r"\(DURATION \d+\)", f"(DURATION {duration})", text, count=1)
-
-    def window_t0(match):
-        high, unknown, floating = int(match.group(2)), int(match.group(4)), int(match.group(3))
-        return f"(T0 {max(0, duration - high - unknown - floating)}) (T1 {high}) (TZ {floating}) (TX {unknown})"
-
-    text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)", window_t0, text)
-    path.write_text(text)
+# The simulator's activity file is by net, and the power analysis reads pins:
+# each cell pin of the gate tile takes the record of its net, and each port of
+# the tile that of the net it names.
+def tile_pin_saif(saif, out, cells, ports, instance):
+    header, root = read_saif(saif)
+    node = root
+    for name in (BENCH_TOP, "dut", instance):
+        if name not in node["children"]:
+            raise PowerError(f"{saif} has no scope {BENCH_TOP}/dut/{instance}")
+        node = node["children"][name]
+    scopes = {}
+    missing = []
+    for cell, _, connections in cells:
+        records = {}
+        for pin, net in connections.items():
+            if net in node["nets"]:
+                records[pin] = node["nets"][net]
+            else:
+                missing.append(f"{cell}/{pin} ({net})")
+        if records:
+            scopes[cell] = {"nets": records, "children": {}}
+    missing += [port for port in ports if port not in node["nets"]]
+    if missing:
+        raise PowerError(f"{len(missing)} cell pins and ports have no net in {saif}, such as {missing[:5]}")
+    with open(out, "w") as stream:
+        stream.write("\n".join(header) + "\n")
+        stream.write(f"(INSTANCE {BENCH_TOP}\n(INSTANCE dut\n")
+        write_scope(stream, instance, {"nets": {port: node["nets"][port] for port in ports},
+                                       "children": node["children"] | scopes})
+        stream.write(")\n)\n)\n")
 
 
 # POWER
-def sta_power(args, saif, instance, log):
-    libraries = sorted(Path(args.lib_dir).glob("asap7sc7p5t_*VT_TT_nldm_2*.lib*")) + \
-        [Path(args.views) / "fakeram_256x128.lib", Path(args.views) / "fakeregfile_128x64.lib"]
-    missing = [str(path) for path in libraries if not path.exists()]
-    if missing or not libraries:
-        raise PowerError(f"missing libraries: {missing or args.lib_dir}")
-    env = dict(os.environ, POWER_LIBS=" ".join(str(path) for path in libraries),
-               POWER_NETLIST=str(args.netlist), POWER_TOP="npu_tile", POWER_SDC=str(args.sdc),
-               POWER_SPEF=str(args.spef), POWER_SAIF=str(saif), POWER_SCOPE=f"TOP/{BENCH_TOP}/dut/{instance}")
-    text = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(HARNESS / "power.tcl")],
-               log, timeout=3600, env=env)
-    groups = {}
-    for line in text.splitlines():
-        words = line.split()
-        if words and words[0] in POWER_GROUPS and len(words) >= 5:
-            try:
-                groups[words[0]] = [float(word) for word in words[1:5]]
-            except ValueError:
-                continue
-    if "Total" not in groups or "Macro" not in groups:
-        raise PowerError(f"no power table in {log}")
-    # Activity from the SAIF must reach nearly every pin, or the rest falls back to defaults.
+def router_power(args, saif, instance, log):
+    env = dict(os.environ, POWER_LIBS=" ".join(str(path) for path in corner_libraries(args, "typical")),
+               POWER_NETLIST=str(ROOT / args.netlist), POWER_TOP="npu_tile", POWER_SDC=str(ROOT / args.sdc),
+               POWER_SPEF=str(ROOT / args.spef), POWER_SAIF=str(saif), POWER_SCOPE=f"{BENCH_TOP}/dut/{instance}")
+    text = run([*shlex.split(args.router), str(HARNESS / "power.tcl")], log, timeout=3600, env=env)
+
+    # Only fill, tap and decap cells may link as empty boxes.
+    for master in re.findall(r"(\S+) is neither a module nor a library cell", text):
+        if not master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            raise PowerError(f"{master} has no model, see {log}")
+    report = re.search(r"^POWER JSON BEGIN$(.*?)^POWER JSON END$", text, re.M | re.S)
+    if not report:
+        raise PowerError(f"no power report in {log}")
+    groups = json.loads(report.group(1))
+    if any(group not in groups for group in POWER_GROUPS):
+        raise PowerError(f"power groups missing in {log}")
+    groups = {group: [groups[group][field] for field in POWER_FIELDS] for group in POWER_GROUPS}
+
+    # Activity from the file must reach nearly every pin, or the rest falls back to defaults.
     annotated = re.search(r"^Annotated (\d+) pin activities", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    if not annotated or not unannotated:
-        raise PowerError(f"no activity annotation report in {log}")
+    drivers = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    if not (annotated and unannotated and drivers):
+        raise PowerError(f"no activity or parasitic annotation report in {log}")
     pins = int(annotated.group(1)) + int(unannotated.group(1))
-    if int(annotated.group(1)) < 0.95 * pins:
+    if int(annotated.group(1)) < MIN_ANNOTATED * pins:
         raise PowerError(f"only {annotated.group(1)} of {pins} pins annotated from {saif}, see {log}")
     cell = [total - macro for total, macro in zip(groups["Total"], groups["Macro"])]
     return {
         "internal_w": cell[0], "switching_w": cell[1], "leakage_w": cell[2], "total_w": cell[3],
-        "clock_network_w": groups.get("Clock", [0.0] * 4)[3],
+        "clock_network_w": groups["Clock"][3],
         "groups": groups,
-        "annotation": f"{annotated.group(1)} of {pins} pins annotated",
+        "annotation": f"{annotated.group(1)} of {pins} pins annotated, {drivers.group(1)} drivers without parasitics",
     }
 
 
@@ -170,10 +138,12 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--source", default=".", help="checkout whose RTL, bench and cases built the netlist")
+    parser.add_argument("--simulator", required=True, help="compiles and runs an option file (-f) with plusargs")
+    parser.add_argument("--activity", required=True, help="simulator words for an activity file, with {file}, "
+                                                          "{scope} and {start_ps}")
+    parser.add_argument("--router", default=os.environ.get("PNR", ""), help="runs a Tcl script of the router")
     parser.add_argument("--work", default="build/targets/idle_power")
     parser.add_argument("--out", default="build/targets/idle_power.json")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     args.lib_dir = Path(args.platform) / "lib" / "NLDM"
 
@@ -183,85 +153,92 @@ def main():
     out.unlink(missing_ok=True)
     result = {"instance": args.instance}
     try:
+        if not args.router:
+            raise PowerError("no router command (--router or PNR)")
         for path in (args.netlist, args.spef, args.sdc):
             if not (ROOT / path).exists():
                 raise PowerError(f"{path} is missing")
         source = (ROOT / args.source).resolve()
         design = json.loads((source / "designs/exedra_npu.json").read_text())
-        models = [source / "models/fakeram_256x128.v", source / "models/fakeregfile_128x64.v",
-                  source / "models/asap7_cells.v"]
-        bench = [source / path for path in design["bench"]["files"]]
-        harness = [HARNESS / "window.sv", HARNESS / "main.cpp"]
+        macros = [source / "models/fakeram_256x128.v", source / "models/fakeregfile_128x64.v"]
+        bench = [source / path for path in design["bench"]["files"]] + [HARNESS / "window.sv"]
         rtl = [source / path for path in design["files"]]
+        kit_models = [Path(args.platform) / "verilog" / "stdcell" / name for name in KIT_MODEL_FILES]
 
         # SOURCES
-        # The bench reads its cases from tests/ under the folder it runs in.
+        # The bench reads its cases from tests/ under the folder it runs in. The
+        # gate build takes the kit's models of the two cells that the RTL
+        # instantiates, which the project's own models would duplicate.
         cases = work / "tests"
         if cases.is_symlink() or cases.exists():
             cases.unlink()
         cases.symlink_to(source / "tests", target_is_directory=True)
-        defined = set()
-        for path in models + [HARNESS / "scan_flops.v"]:
-            defined |= module_names(path.read_text())
-        kit_cell_models(args.platform, defined, work / "kit_cells.v")
         gate_netlist(ROOT / args.netlist, work / "npu_tile_gates.v")
         top_copy(source / "rtl/exedra_npu.sv", args.instance, work / "exedra_npu.sv")
         gate_rtl = [work / "exedra_npu.sv" if path.name == "exedra_npu.sv" else path for path in rtl]
-        gate_sources = gate_rtl + models + [HARNESS / "scan_flops.v", work / "kit_cells.v",
-                                            work / "npu_tile_gates.v"] + bench + harness
+        rtl_options = option_file(work / "rtl.f", rtl + [source / "models/asap7_cells.v"] + macros + bench)
+        gate_options = option_file(work / "gates.f", kit_models + macros + gate_rtl + [work / "npu_tile_gates.v"]
+                                   + bench)
 
-        # BUILDS
-        # The RTL bench gives the idle run's window and the load of each tile; the
-        # gate build, the long one, runs beside it.
-        gate_threads = max(1, args.threads - 1)
+        # REFERENCE RUNS
+        # The RTL gives the idle window, the workload window that the gates must
+        # repeat and the load of each tile.
         with ThreadPoolExecutor(2) as pool:
-            rtl_build = pool.submit(build, "rtl", rtl + models + bench + harness, work, 1, False)
-            gate_build = pool.submit(build, "gates", gate_sources, work, gate_threads, True)
-            rtl_binary = rtl_build.result()
-            reference = {
-                "workload": bench_run(rtl_binary, "workload", ["+window_first_event=200", "+window_last_event=800"],
-                                      work, "rtl_workload", args.seed),
-            }
-            idle_figures = bench_run(rtl_binary, "idle", ["+window_start_ns=0", "+window_end_ns=1"],
-                                     work, "rtl_idle_bounds", args.seed)["figures"]
-            gate_binary = gate_build.result()
+            rtl_workload = pool.submit(bench_run, args, rtl_options, "workload", WORKLOAD_WINDOW, work, "rtl_workload")
+            rtl_idle = pool.submit(bench_run, args, rtl_options, "idle", ["+window_start_ns=0", "+window_end_ns=1"],
+                                   work, "rtl_idle_bounds")
+            rtl_workload, rtl_idle = rtl_workload.result(), rtl_idle.result()
 
         # WINDOWS
         # Full load is the bench's own throughput window, accepted events 200 to 800.
         # Idle is the bench's idle window, every tile configured and no event sent.
-        if "idle_start_ns" not in idle_figures or "idle_end_ns" not in idle_figures:
+        if "idle_start_ns" not in rtl_idle["figures"] or "idle_end_ns" not in rtl_idle["figures"]:
             raise PowerError("the idle run printed no idle window")
         windows = {
-            "workload": ["+window_first_event=200", "+window_last_event=800"],
-            "idle": [f"+window_start_ns={idle_figures['idle_start_ns']}",
-                     f"+window_end_ns={idle_figures['idle_end_ns']}"],
+            "workload": WORKLOAD_WINDOW,
+            "idle": [f"+window_start_ns={rtl_idle['figures']['idle_start_ns']}",
+                     f"+window_end_ns={rtl_idle['figures']['idle_end_ns']}"],
         }
-        busy = {tile: load[0] for tile, load in reference["workload"]["tiles"].items()}
+        busy = {tile: load[0] for tile, load in rtl_workload["tiles"].items()}
         chosen = TILE_INSTANCES.index(args.instance)
         if busy[chosen] < max(busy.values()):
             busiest = TILE_INSTANCES[max(busy, key=busy.get)]
             raise PowerError(f"{busiest} is busier than {args.instance} in the workload window ({busy})")
         result["workload_busy_cycles"] = {TILE_INSTANCES[tile]: count for tile, count in busy.items()}
 
+        # GATE-LEVEL RUNS
+        # Whole runs must pass the bench. The activity runs repeat them up to the
+        # window's end, with the activity file open from the window's start.
         with ThreadPoolExecutor(2) as pool:
-            runs = {test: pool.submit(bench_run, gate_binary, test, windows[test], work, f"gates_{test}", args.seed)
+            runs = {test: pool.submit(bench_run, args, gate_options, test, windows[test], work, f"gates_{test}")
                     for test in windows}
             runs = {test: future.result() for test, future in runs.items()}
-
-        # A gate tile that loses a cycle against the RTL would shift the window.
-        if runs["workload"]["cycles"] != reference["workload"]["cycles"]:
-            raise PowerError(f"workload window of {runs['workload']['cycles']} cycles at gate level, "
-                             f"{reference['workload']['cycles']} in RTL")
-        for test, record in runs.items():
-            fix_saif(record["saif"], record["open_ps"], record["close_ps"])
-
+        same_window(rtl_workload, runs["workload"], "gate-level workload run")
+        saifs = {test: work / f"gates_{test}_nets.saif" for test in windows}
+        for saif in saifs.values():
+            saif.unlink(missing_ok=True)
         with ThreadPoolExecutor(2) as pool:
-            powers = {test: pool.submit(sta_power, args, runs[test]["saif"], args.instance,
-                                        work / f"sta_{test}.log") for test in runs}
-            powers = {test: future.result() for test, future in powers.items()}
+            repeats = {test: pool.submit(bench_run, args, gate_options, test, windows[test], work,
+                                         f"gates_{test}_activity",
+                                         {"file": saifs[test], "start_ps": runs[test]["open_ps"]})
+                       for test in windows}
+            repeats = {test: future.result() for test, future in repeats.items()}
+        for test in windows:
+            same_window(runs[test], repeats[test], f"gate-level {test} activity run")
+            duration = re.search(r"\(DURATION (\d+)\)", saifs[test].read_text(errors="replace")[:2000])
+            expected = runs[test]["close_ps"] - runs[test]["open_ps"]
+            if not duration or abs(int(duration.group(1)) - expected) > 1:
+                raise PowerError(f"{saifs[test]} spans {duration and duration.group(1)} ps, the window {expected} ps")
 
-        for test in runs:
-            result[test] = powers[test] | {
+        # POWER
+        cells = cell_pins(work / "npu_tile_gates.v")
+        if "npu_tile_gates" not in cells:
+            raise PowerError("no module npu_tile_gates in the gate netlist")
+        ports = port_bits(work / "npu_tile_gates.v", "npu_tile_gates")
+        for test in windows:
+            pin_saif = work / f"gates_{test}_pins.saif"
+            tile_pin_saif(saifs[test], pin_saif, cells["npu_tile_gates"], ports, args.instance)
+            result[test] = router_power(args, pin_saif, args.instance, work / f"power_{test}.log") | {
                 "window_ns": [runs[test]["open_ps"] / 1000.0, runs[test]["close_ps"] / 1000.0],
                 "window_cycles": runs[test]["cycles"],
                 "tile_busy_cycles": runs[test]["tiles"][chosen][0],
@@ -272,7 +249,7 @@ def main():
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"idle_power: FAIL {error}")
         result["error"] = str(error)
-        out.write_text(json.dumps(result, indent=2) + "\n")
+        out.write_text(json.dumps(result, indent=2, default=str) + "\n")
         return 1
 
     # REPORT

@@ -6,12 +6,12 @@ IDLE_POWER := $(TARGETS_DIR)/idle_power.json
 
 idle-power: $(IDLE_POWER)
 
-# The gate-level bench build takes about 11 minutes and the two runs and power
-# reports about as long again.
-$(IDLE_POWER): build/npu_tile/final/npu_tile.v build/npu_tile/final/npu_tile.spef \
-               constraints/npu_tile/func.sdc scripts/idle_power.py $(wildcard scripts/idle_power/*) $(SRAM_VIEWS)
+# Two RTL runs, four gate-level runs and two power reports take under a minute.
+$(IDLE_POWER): build/npu_tile/final/npu_tile.v build/npu_tile/final/npu_tile.spef constraints/npu_tile/func.sdc \
+               scripts/idle_power.py scripts/block_idle_power.py $(wildcard scripts/idle_power/*) $(SRAM_VIEWS)
 	mkdir -p $(TARGETS_DIR)
-	$(PYTHON) scripts/idle_power.py --threads $(THREADS) --platform $(PLATFORM_DIR) \
+	$(PYTHON) scripts/idle_power.py --platform $(PLATFORM_DIR) --views $(VIEWS_DIR) \
+	  --simulator "$(SIM_POWER_RUN)" --activity "$(SIM_POWER_ACTIVITY)" --router "$(PNR)" \
 	  --work $(TARGETS_DIR)/idle_power --out $@ | tee $(TARGETS_DIR)/idle_power.txt
 
 targets:

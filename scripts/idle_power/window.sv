@@ -1,13 +1,5 @@
 // Activity window and tile load for the power estimate.
 module power_window;
-`ifdef VERILATOR
-  import "DPI-C" function void activity_window(input int open);
-`else
-  // Other simulators start their activity file at a time given to them, and the
-  // run ends with the window when +window_finish is given.
-  function automatic void activity_window(input int open);
-  endfunction
-`endif
 
   localparam int TILES = 4;
 
@@ -36,17 +28,16 @@ module power_window;
 
   // WINDOW
   // The window opens and closes on a rising core clock edge, so that it spans
-  // whole cycles.
+  // whole cycles. The simulator starts its activity file at the opening time
+  // given to it, and a run with +window_finish ends with the window.
   always @(posedge exedra_npu_tb.core_clk) begin
     if (!opened && (first_event >= 0 ? exedra_npu_tb.in_taken >= first_event
                                      : start_ns >= 0.0 && $realtime >= start_ns)) begin
       opened = 1'b1;
-      activity_window(1);
       $display("WINDOW open_ns %0.3f", $realtime);
     end else if (opened && !closed && (last_event >= 0 ? exedra_npu_tb.in_taken >= last_event
                                                         : $realtime >= end_ns)) begin
       closed = 1'b1;
-      activity_window(0);
       $display("WINDOW close_ns %0.3f", $realtime);
       $display("WINDOW cycles %0d", cycles);
       for (int tile = 0; tile < TILES; tile++)
