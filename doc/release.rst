@@ -112,10 +112,14 @@ Open items and weaknesses
   commits 7ea0dda and 5d5d53a) and have no make target.
 - ``ahb_htrans[0]`` is not decoded, so BUSY is taken as IDLE and SEQ as
   NONSEQ, and the slave takes one transfer at a time.
-- Flat timing, the per-tile budget table and the one-tile idle power run in
-  open tools. The budget table has a recorded reason (the router's timer
-  takes an output delay's reference pin at the other edge), and flat timing
-  another (its constraint check lists the unread ``ahb_htrans[0]`` as an
-  unconstrained endpoint). The one-tile idle power has not been tried with
-  the team's tools; the whole-block idle figure, which the target reads, is
-  made with them.
+- Flat timing and the per-tile budget table run in open tools, each for a
+  recorded reason. The router's timer takes an output delay's reference pin
+  at the other edge, which moves the budget table's output groups, and its
+  constraint check lists the unread ``ahb_htrans[0]`` as an unconstrained
+  endpoint, which fails flat timing's coverage guard.
+- In release 1.0 the one-tile idle power (a figure beside the target, which
+  reads the whole block) ran in open tools without a recorded failure of the
+  team's tools. Commit 8cf6ce2, after the release, moves it to the team's
+  simulator and router, and on run 14's layouts it gives 1.39% against
+  1.45%. The difference comes from the old activity writer and from the
+  router's internal power of flops, as the notes on the team's tools give.

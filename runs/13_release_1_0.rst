@@ -72,5 +72,10 @@ Open and unchecked
 - Run 14 wrote no record. ``--record`` and ``--release`` don't combine, so
   runs/signoff.csv keeps run 11's tile figures and the top figures recorded
   on run 13's layout, and run 14 compared with them.
+- After the release the one-tile idle power run moved to the team's
+  simulator and router (commit 8cf6ce2). In a clean clone of that commit,
+  on run 14's layouts, ``make idle-power block-idle-power targets`` passed
+  with the tile figure at 1.39% (run 14: 1.45%) and the whole-block figures
+  unchanged (4.92% SS, 3.21% TT).
 - The open items and weaknesses of release 1.0 are listed in the release
   note.

@@ -86,9 +86,13 @@ tools used besides are Verilator, OpenROAD, OpenSTA, KLayout and rumur.
 ## Closed and open
 
 Every figure of this README comes from run 14, the release run of commit
-9816e78 (layouts of that commit). The commits after it change only
-documents, generated tables (the budget table, the hand-off manifest, the
-SoC-side check and the pin table), the layout pictures and tools/README.rst.
+9816e78 (layouts of that commit). The commits after it change documents,
+generated tables (the budget table, the hand-off manifest, the SoC-side check
+and the pin table), the layout pictures and tools/README.rst, and move the
+one-tile idle power run from open tools to the team's simulator and router
+(commit 8cf6ce2). That run gives 1.39% on run 14's layouts, where run 14 gave
+1.45%, and the whole-block figures of the table do not change (checked in a
+clean clone on run 14's layouts).
 
 Closed: the specification, interface note and review table (every finding
 with its state); the RTL at full size, passing the twelve bench runs; the two
@@ -108,6 +112,5 @@ verification note to change no port, one of them on the argument alone; the
 flush test rests on the present credit return timing; the bench takes no
 scan capture cycles and can't inject a macro fault; the random-state and
 four-state runs of the RTL were made by hand and have no make target; flat
-timing, the budget table and the one-tile idle power run in open tools,
-flat timing and the idle run without a recorded failure of the team's tools
-(tools/README.rst).
+timing and the budget table run in open tools, each for a recorded failure
+of the team's tools (tools/README.rst).
