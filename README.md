@@ -79,7 +79,7 @@ tools used besides are Verilator, OpenROAD, OpenSTA, KLayout and rumur.
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configuration, locked limits and the open items |
 | scripts/ | the project's own checks |
-| doc/ | specification, interface, implementation, floorplans, verification, review, integration |
+| doc/ | specification, interface, implementation, floorplans, verification, review, integration, release note |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/ | cases/ (inputs the project writes, with their generator) and fixtures/ |
 
@@ -106,7 +106,9 @@ figures; the hand-off package by make from run 14's layouts, with its
 manifest and the SoC-side check of the top's timing model.
 
 Open (doc/release.rst gives each with its reason): the power, drop and SRAM
-delay figures are estimates on the kit's SRAM stand-ins; the scan-output
+delay figures are estimates on the kit's SRAM stand-ins; the sign-off
+command samples DRC windows, traces LVS without device extraction and
+compares equivalence with scan off, as the release note lists; the scan-output
 budget margin is thin (+7.7 ps); five top mutants survive, argued in the
 verification note to change no port, one of them on the argument alone; the
 flush test rests on the present credit return timing; the bench takes no
