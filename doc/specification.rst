@@ -240,6 +240,23 @@ An operation takes five cycles from the engine to its fail flag:
 A fail flag is sticky for the rest of the pass and is cleared by the next
 ``bist_start``.
 
+March C- with solid backgrounds (every row all zeros or all ones) detects
+these faults of a macro's cells and address decoder:
+
+- stuck-at faults, a cell held at 0 or at 1,
+- transition faults, a cell that can't rise or can't fall,
+- address decoder faults, an address that reaches another word, so that one
+  word is reached by no address and another by two,
+- coupling faults between cells of different words (inversion, idempotent
+  and state coupling).
+
+Coupling between bits of one word is not detected, because every write sets
+all bits of a row alike and an aggressor and a victim in one word never take
+opposite values. Faults that need a pause or repeated reads, such as data
+retention and read disturb, are outside the test. The 128-word macros are
+tested at the addresses they have, and the upper half of the weight
+addresses leaves them idle.
+
 Root clock enable
 ~~~~~~~~~~~~~~~~~
 

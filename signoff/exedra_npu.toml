@@ -114,3 +114,11 @@ reason = "held from the acknowledge until the next request; the AHB side takes i
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave takes BUSY as IDLE and SEQ as NONSEQ, so only bit 1 of HTRANS is read"
+
+# PROJECT FAULTS
+# Each fault is planted in a copy of the project and must fail the make target
+# named, with the line given.
+[[fault]]
+patch = "tests/faults/bist_flag_lost.patch"
+command = "make bist-faults"
+says = "u_tile_nw/u_mac_lanes.g_slice[9].u_slice.u_accumulator.u_macro not seen at map bit 13"

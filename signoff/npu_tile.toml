@@ -63,3 +63,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by placement after synthesis; the RTL declares the ports and ties scan_out low"
+
+# PROJECT FAULTS
+# Each fault is planted in a copy of the project and must fail the check or
+# the make target named. The netlist faults damage the copy's final netlist.
+[[fault]]
+patch = "tests/faults/sram_stuck_cell.patch"
+fails = "bench"
+
+[[fault]]
+name = "capture_test_logic"
+build = "python3 tests/faults/capture_test_logic.py build/npu_tile/final/npu_tile.v"
+command = "make check-macro-capture"
+says = "u_capture_test_gate"
+needs = ["build/npu_tile/final/npu_tile.v"]
