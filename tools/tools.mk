@@ -68,4 +68,5 @@ equiv-top: $(TOP_LAST_NETLIST) $(TOP_NETLIST)
 	$(call equiv_job,exedra_npu,$(TOP_LAST_NETLIST),$(TOP_SYNTH_DIR),$(TOP_FILES),$(TOP_SCAN_STITCHED),,npu_tile)
 include tools/poppy/reset.mk
 include tools/poppy/activity.mk
+include tools/poppy/bist_faults.mk
 include tools/scripts.mk
