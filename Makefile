@@ -60,6 +60,7 @@ include scripts/flat_timing.mk
 include scripts/tile_budgets.mk
 include handoff/handoff.mk
 include scripts/pin_table.mk
+include scripts/bench_runs.mk
 
 .PHONY: help views synth-tile synth-top bench signoff-tile signoff-top early-tile early-top \
         equiv-tile equiv-top flow-tile flow-top layout-tile layout-top checks-layout lock-tile lock-top model-tests ci clean \

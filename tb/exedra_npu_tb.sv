@@ -1864,6 +1864,48 @@ module exedra_npu_tb;
     return {12'd0, 4'(lane + tile + 1), 8'(3 * lane + tile + 1), 8'(255 - lane - 16 * tile)};
   endfunction
 
+  // CHAN WRITE CUT BY A CORE RESET
+  // Every attempt starts its transfer at the same phase of hclk against core_clk, so the
+  // bridge and the tile meet the same core edges each time, and drops core_rst_n one core
+  // cycle later than the attempt before. The attempts reach from before the request leaves
+  // the bridge to past the cycle in which the tile writes the channel word, so the tile's
+  // reset starts in each cycle of the write in turn, that one included.
+  localparam int CUT_DELAYS = 16;                // attempts, reset 0 to 15 core edges into the transfer
+  localparam real CUT_PHASE_LOW = 0.40;          // ns from a core_clk edge to the transfer's hclk falling edge
+  localparam real CUT_PHASE_HIGH = 0.52;
+
+  // Returns just after the hclk falling edge that comes before one in the window.
+  task automatic hclk_before_phase();
+    realtime phase;
+    do begin
+      @(negedge hclk);
+      phase = $realtime + HCLK_PERIOD - core_edge_time;
+      while (phase >= core_period)
+        phase -= core_period;
+    end while (phase < CUT_PHASE_LOW || phase > CUT_PHASE_HIGH);
+    #0.01;
+  endtask
+
+  task automatic chan_write_cut(input int delay);
+    logic [31:0] address;
+    logic error;
+    address = tile_address(delay % TILES, TILE_CHAN + (9 * delay) % LANES);
+    hclk_before_phase();
+    fork
+      reg_write(address, CHAN_ALL_ONES, error);
+      begin
+        @(negedge hclk);
+        repeat (delay) @(posedge core_clk);
+        #(core_period / 4.0);
+        core_reset_now(1);
+      end
+    join
+    if (!error)
+      fail($sformatf("CHAN write to %h ended OKAY across a core reset %0d edges into it", address, delay));
+    wait_core_ready();
+    read_expect(address, 32'h0, $sformatf("CHAN word cut by a core reset %0d edges into the write", delay));
+  endtask
+
   // RUN: CORE RESET ALONE
   task automatic run_core_reset();
     int count;
@@ -1916,6 +1958,11 @@ module exedra_npu_tb;
     join
     ready_mode = READY_ALWAYS;
     core_cycles(20);
+
+    // CHAN writes cut by core resets, then the traffic below on the same tiles
+    for (int delay = 0; delay < CUT_DELAYS; delay++)
+      chan_write_cut(delay);
+
     clear_all();
     load_case("core_reset_config1");
     read_events("core_reset_events1", count, action);
