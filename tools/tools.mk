@@ -69,4 +69,5 @@ equiv-top: $(TOP_LAST_NETLIST) $(TOP_NETLIST)
 include tools/poppy/reset.mk
 include tools/poppy/activity.mk
 include tools/poppy/bist_faults.mk
+include tools/poppy/bench_runs.mk
 include tools/scripts.mk
