@@ -49,11 +49,11 @@ TILE_CHECKS ?=
 TOP_CHECKS ?=
 TILE_LIB_SLOW ?= build/npu_tile/views/npu_tile_slow.lib
 
+include scripts/scan.mk
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 include formal/model.mk
-include scripts/scan.mk
 include scripts/targets.mk
 include scripts/block_idle_power.mk
 include scripts/flat_timing.mk
@@ -69,7 +69,9 @@ include scripts/bench_runs.mk
 help:
 	@echo "targets: views synth-tile synth-top model model-tests bench signoff-tile signoff-top"
 	@echo "         early-tile early-top equiv-tile equiv-top flow-tile flow-top"
-	@echo "         layout-tile layout-top checks-layout ci"
+	@echo "         layout-tile layout-top checks-layout ci signoff"
+	@echo "tests:   bist-faults bench-random bench-four-state flush-case scan-order scan-capture-tile"
+	@echo "         scan-capture-top, each but scan-order with a -bad target that must fail"
 
 # VIEWS
 views: $(SRAM_VIEWS)
@@ -205,7 +207,7 @@ check-macro-capture-bad: $(SRAM_VIEWS)
 # The steps run in lanes side by side, each lane in order, and every step adds
 # a line to the tally, which the last line counts.
 CI_DIR := build/ci
-CI_STEPS := 16
+CI_STEPS := 27
 
 define ci_step
 	start=$$(date +%s); \
@@ -227,10 +229,18 @@ endef
 
 ci-lane-tile-bench:
 	@$(call ci_step,model-tests) \
-	$(call ci_step,lock-tile)
+	$(call ci_step,lock-tile) \
+	$(call ci_step,bist-faults) \
+	$(call ci_step,bist-faults-bad) \
+	$(call ci_step,bench-four-state) \
+	$(call ci_step,bench-four-state-bad) \
+	$(call ci_step,flush-case) \
+	$(call ci_step,flush-case-bad)
 
 ci-lane-top-bench:
-	@$(call ci_step,lock-top)
+	@$(call ci_step,lock-top) \
+	$(call ci_step,bench-random) \
+	$(call ci_step,bench-random-bad)
 
 ci-lane-layout:
 	@$(call ci_step,synth-tile) \
@@ -254,7 +264,10 @@ ci-lane-top-layout:
 	$(call ci_step,early-top) \
 	$(call ci_step,layout-top,$(if $(TOP_LAYOUT_DEF),,the top is not placed yet)) \
 	$(call ci_step,equiv-top) \
-	$(call ci_step,early-tile)
+	$(call ci_step,early-tile) \
+	$(call ci_step,scan-capture-tile) \
+	$(call ci_step,scan-capture-top) \
+	$(call ci_step,scan-capture-bad)
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); touch $(CI_DIR)/tally; start=$$(date +%s); \
@@ -285,7 +298,9 @@ ci:
 SIGNOFF_FLOWS := flow-tile flow-top
 SIGNOFF_RUNS := signoff-tile signoff-top
 SIGNOFF_SCRIPTS := checks-layout scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist \
-  reset-x-bad check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing
+  reset-x-bad check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing \
+  bist-faults bist-faults-bad bench-random bench-random-bad bench-four-state bench-four-state-bad flush-case \
+  flush-case-bad scan-order scan-capture-tile scan-capture-top scan-capture-bad
 SIGNOFF_STEPS := $(SIGNOFF_FLOWS) $(SIGNOFF_RUNS) $(SIGNOFF_SCRIPTS) tile-budgets targets
 SIGNOFF_TALLY := build/signoff_steps.txt
 SIGNOFF_LOGS := build/signoff_steps

@@ -21,7 +21,7 @@ HANDOFF_BUDGETS ?= handoff/tile_budgets.csv
 HANDOFF_FILES := exedra_npu.gds exedra_npu.lef exedra_npu.v exedra_npu_clock_arrival.csv \
   $(foreach corner,$(HANDOFF_CORNERS),exedra_npu_$(corner).lib exedra_npu_$(corner).spef npu_tile_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),exedra_npu_$(mode).sdc) \
-  npu_tile.lef tile_budgets.csv bist_map.csv scan_chains.csv
+  npu_tile.lef tile_budgets.csv bist_map.csv scan_chains.csv scan_chain_order.csv
 
 SOC_TIMER ?= $(PNR)
 handoff_time = /usr/bin/time -a -o $(HANDOFF_WORK)/steps.txt -f "$(1): %e s, %M KB"
@@ -148,6 +148,15 @@ $(HANDOFF_DIR)/scan_chains.csv: handoff/scan_chains.csv scripts/scan_chain_list.
 	  --top-netlist $(HANDOFF_TOP)/exedra_npu.v --out $(HANDOFF_WORK)/scan_chains.csv
 	$(call handoff_list,handoff/scan_chains.csv,$(HANDOFF_WORK)/scan_chains.csv,run make scan-list)
 	cp $< $@
+
+# The whole order of every chain is too large to keep in the repository, so it
+# is written into the package only.
+$(HANDOFF_DIR)/scan_chain_order.csv: scripts/scan_chain_order.py scripts/scan_chain_list.py $(HANDOFF_TILE)/scan_chains.txt \
+    $(HANDOFF_TILE)/final/npu_tile.v $(HANDOFF_FROM)/exedra_npu/scan_chains.txt $(HANDOFF_TOP)/exedra_npu.v
+	mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chain_order.py --tile-chains $(HANDOFF_TILE)/scan_chains.txt \
+	  --tile-netlist $(HANDOFF_TILE)/final/npu_tile.v --top-chains $(HANDOFF_FROM)/exedra_npu/scan_chains.txt \
+	  --top-netlist $(HANDOFF_TOP)/exedra_npu.v --out $@
 
 bist-map:
 	$(PYTHON) scripts/handoff_bist_map.py --rtl rtl --tile-netlist $(HANDOFF_BUILD)/npu_tile/final/npu_tile.v --out handoff/bist_map.csv

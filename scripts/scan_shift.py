@@ -98,6 +98,8 @@ def break_netlist(source, target, chain, position, mode):
     begin, end, old = si_connection(text, flops[position])
     if mode == "tie":
         new = "1'b0"
+    elif mode == "open":
+        new = ""
     else:
         new = si_connection(text, flops[position - 1])[2]
     Path(target).write_text(text[:begin] + new + text[end:])
@@ -211,7 +213,7 @@ def main():
     parser.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--break-chain", type=int, help="simulate a copy of the netlist with this chain broken")
     parser.add_argument("--break-position", type=int, help="flop whose SI is rewired (default: mid-chain)")
-    parser.add_argument("--break-mode", choices=["tie", "skip"], default="tie")
+    parser.add_argument("--break-mode", choices=["tie", "open", "skip"], default="tie")
     args = parser.parse_args()
 
     try:

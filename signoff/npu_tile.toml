@@ -77,3 +77,17 @@ build = "python3 tests/faults/capture_test_logic.py build/npu_tile/final/npu_til
 command = "make check-macro-capture"
 says = "u_capture_test_gate"
 needs = ["build/npu_tile/final/npu_tile.v"]
+
+[[fault]]
+name = "chain_order_swap"
+build = "make scan-order && python3 tests/faults/swap_chain_order.py build/scan/scan_chain_order.csv"
+command = "make scan-capture-tile"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/npu_tile/final/npu_tile.v", "build/exedra_npu/final/exedra_npu.v", "build/npu_tile/synth/netlist.v", "build/exedra_npu/synth/netlist.v"]
+
+[[fault]]
+name = "chain_end_no_reset"
+build = "python3 tests/faults/chain_end_no_reset.py build/npu_tile/final/npu_tile.v"
+command = "make reset-x-tile"
+says = "scan_out[0] unknown"
+needs = ["build/npu_tile/final/npu_tile.v"]
