@@ -70,4 +70,5 @@ include tools/poppy/reset.mk
 include tools/poppy/activity.mk
 include tools/poppy/bist_faults.mk
 include tools/poppy/bench_runs.mk
+include tools/poppy/scan_capture.mk
 include tools/scripts.mk
