@@ -1959,9 +1959,24 @@ module exedra_npu_tb;
     ready_mode = READY_ALWAYS;
     core_cycles(20);
 
+    // every channel word back at its reset value, the loaded ones included
+    for (int tile = 0; tile < TILES; tile++)
+      for (int lane = 0; lane < LANES; lane++)
+        read_expect(tile_address(tile, TILE_CHAN + lane), 32'h0, "CHAN word after a core reset in mid-traffic");
+
     // CHAN writes cut by core resets, then the traffic below on the same tiles
     for (int delay = 0; delay < CUT_DELAYS; delay++)
       chan_write_cut(delay);
+
+    // every channel word written with ones, then a core reset alone
+    for (int tile = 0; tile < TILES; tile++)
+      for (int lane = 0; lane < LANES; lane++)
+        write_ok(tile_address(tile, TILE_CHAN + lane), CHAN_ALL_ONES);
+    core_reset_pulse(1);
+    wait_core_ready();
+    for (int tile = 0; tile < TILES; tile++)
+      for (int lane = 0; lane < LANES; lane++)
+        read_expect(tile_address(tile, TILE_CHAN + lane), 32'h0, "CHAN word written before a core reset");
 
     clear_all();
     load_case("core_reset_config1");
