@@ -9,7 +9,9 @@ fixed plan. Rows F1 to F4 were found while deriving the sizes and budgets in the
 note "Floorplan, clocking, power and test". Rows C1 to C6 were found while
 reading the whole sign-off runs of run 10 and closing both levels in run 11,
 and C7 to C9 while reading run 11's budget table and building runs 12 to 14.
-The state is that of release 1.0 (run 14).
+Rows T1 to T5 are a review of the test plan of release 1.1, and rows V1 to V6
+are the weaknesses of release 1.0 that release 1.1 answers with tests. The
+state is that of release 1.1 (run 15).
 Testbench runs are named as the testbench names them (``+test=NAME``).
 
 .. list-table::
@@ -347,4 +349,123 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - The record is renewed on the present layout, and the release runs
        follow on that commit, from an empty build folder.
      - the release run, run 14 (record compared at both levels)
+     - closed
+   * - T1
+     - The sign-off bench already has twelve runs, its limit, and its runs
+       must take under 40 seconds together, because gate simulation and
+       mutants repeat them. A fault injection run and a reset-in-CHAN-write
+       run make fourteen, and faulting 116 macros one pass each adds about
+       74,000 cycles.
+     - high
+     - Fault injection lives in a testbench of its own, outside the sign-off
+       bench. The reset inside a CHAN write goes into the ``core_reset``
+       run. Macro k of a tile is faulted in the passes named by the bits of
+       k + 1, so five faulted passes and one clean pass cover all 116 macros
+       with a known result.
+     - ``make bist-faults``; sign-off bench and gate simulation in run 15
+     - closed
+   * - T2
+     - The flush case of run ``latency`` (a flush copy that finds no free
+       record while another frees) is state inside the emitter, which the
+       sign-off bench may not reach, and the RTL is frozen.
+     - medium
+     - A harness of its own counts the case inside the design and fails
+       when the count is zero.
+     - ``make flush-case``, ``make flush-case-bad``
+     - closed
+   * - T3
+     - The hand-off's scan chain list gives each chain's first and last flop,
+       length and clock, not the order or polarity of its flops. A tester
+       can't load a pattern from it, and swapping two of its rows changes
+       nothing a check can see.
+     - high
+     - The package gains the whole order of every chain with its
+       inversions, traced from the final netlists. The scan capture check
+       loads and unloads through it.
+     - ``make scan-capture-tile scan-capture-top``, ``make
+       scan-capture-bad``, sign-off fault ``chain_order_swap``
+     - closed
+   * - T4
+     - With one flop's scan input cut, an unknown shifts into every later
+       flop of its chain and spreads through the capture. A mask taken from
+       the bits that come out unknown would hide the broken chain.
+     - high
+     - The mask is written from the netlists before any simulation, by flop
+       name and cause (macro read-data captures, flops outside the chains
+       and their one-cycle fan-out). Any unknown or mismatch outside it
+       fails.
+     - ``make scan-capture-bad`` (open scan input: 46,098 unknown bits
+       outside the mask)
+     - closed
+   * - T5
+     - ``make check-macro-capture`` reads the tile's final netlist. A fault
+       patched into the RTL reaches that netlist only through a whole tile
+       layout, so the check would read the clean netlist and catch nothing.
+       A lost BIST fail flag is never seen by the sign-off bench, which
+       plants no fault.
+     - medium
+     - The capture fault is built on the copied final netlist. The lost
+       fail flag is caught by the fault testbench through the fault's
+       command.
+     - sign-off ``faults`` check at both levels, run 15
+     - closed
+   * - V1
+     - No macro fault can be planted, so a failing BIST result has never
+       been read, and a BIST engine that never flags would pass every run.
+     - high
+     - Fault hooks in the SRAM models. The fault testbench plants stuck-at,
+       transition, address and inter-word coupling faults in all 116
+       macros, at the first and last word and the lowest and highest bit,
+       and reads every tile's BIST_RESULT over AHB-Lite against the BIST
+       map.
+     - ``make bist-faults``, ``make bist-faults-bad``, sign-off faults
+       ``sram_stuck_cell`` and ``bist_flag_lost``
+     - closed
+   * - V2
+     - No run takes a scan capture cycle, so the functional paths in test
+       mode and the chain order are never checked together.
+     - high
+     - 64 random patterns a level are shifted into every chain of the final
+       netlist, captured once and unloaded, and compared with the
+       synthesized netlist loaded and read by name.
+     - ``make scan-capture-tile scan-capture-top``
+     - closed
+   * - V3
+     - Sign-off's ``faults`` check is not applicable at either level, so no
+       project check is shown to catch a fault special to this design.
+     - medium
+     - Four faults at the tile (a stuck SRAM cell, test logic at a macro's
+       read data, a swapped chain order, a chain ending on a flop without
+       reset) and one at the top (a lost fail flag).
+     - sign-off ``faults`` check, run 15
+     - closed
+   * - V4
+     - The random-start and four-state RTL runs were made by hand, so a
+       later change could break them unseen.
+     - medium
+     - make targets for both, each with a bad input that must fail. The two
+       designs name the same bench sources, so one build serves both levels,
+       and each target checks that they still do.
+     - ``make bench-random bench-four-state`` and their ``-bad`` targets
+     - closed
+   * - V5
+     - The surviving top mutant on a channel shift register's reset rested
+       on an argument, since no run put a core reset inside a CHAN write or
+       read a channel word after a reset.
+     - medium
+     - Run ``core_reset`` cuts a CHAN write with a core reset at each of 16
+       core edges into it, and reads every channel word of every tile as 0
+       after a reset in mid-traffic and after a reset that follows writing
+       each with ones. The mutant still survives, as argued: the reset
+       clears the written value in its later cycles, and a copy with the
+       change passes the run.
+     - run ``core_reset``, mutant check of run 15 (28 of 30, 17 of 20, the
+       same five survivors)
+     - closed
+   * - V6
+     - The flush check of run ``latency`` could stop reaching its case after
+       a change of credit timing and still pass.
+     - low
+     - See T2.
+     - ``make flush-case``
      - closed

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``exedra_npu`` is handed to chip integration as one hard block in ASAP7. In
-run 14's layout it is |die outline|. Four hardened copies of ``npu_tile``
+run 15's layout it is |die outline|. Four hardened copies of ``npu_tile``
 (|tile outline| each, instances ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``
 and ``u_tile_se``) sit around the spine, which is flat in the top. Every
 signal pin is on the south edge on M5, facing the fabric. The block routes
@@ -10,11 +10,11 @@ signals up to M7 and uses M8 and M9 for its power grid alone. Its abstract
 blocks M1 to M9 over the whole outline, so no SoC wire may cross it. Ports
 and registers are given in the note "Interface of exedra-npu".
 
-This note describes release 1.0 (commit 9816e78). Run 14, the release run,
+This note describes release 1.1 (commit 2ea6f7e). Run 15, the release run,
 built both levels from an empty build folder in a fresh clone of that commit,
 and the whole sign-off run of each level ended SIGNOFF PASS with the release
-bars. The package described here was built from those layouts. Every figure
-below is run 14's.
+bars. The package described here was built from those layouts, which repeat
+those of release 1.0. Every figure below is run 15's.
 
 Outline and pins
 ----------------
@@ -49,7 +49,7 @@ Power
 The SoC feeds the grid from 16 um bumps on M9. They stand on a 20 um grid,
 in a checkerboard centred on the die, with VDD where both the column and the
 row index are even and VSS where both are odd. Each rail therefore has a bump
-every 40 um in x and y. On run 14's die that gives 24 columns from x =
+every 40 um in x and y. On run 15's die that gives 24 columns from x =
 17.10 um and 22 rows from y = 13.56 um, 132 bumps of each rail.
 
 ======  ===================================================  ===============================
@@ -195,7 +195,7 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's port registers.
 The package lists that arrival for each corner and clock
-(``exedra_npu_clock_arrival.csv``). In run 14's package it is 400.8 ps for
+(``exedra_npu_clock_arrival.csv``). In run 15's package it is 400.8 ps for
 ``core_clk`` and 423.5 ps for ``hclk`` at the slow corner, and 241.3 and
 251.5 ps at the fast corner. The timing model does not carry it, so the SoC
 must clock its registers on these ports that much after the block's clock
@@ -234,8 +234,8 @@ reads the block's slow timing model into a wrapper of its own, in a fresh
 timing session for each mode, with the SoC's port registers clocked at the
 block's mean clock arrival. It refuses a package that differs from its
 manifest. ``make handoff-check-bad`` asks the event streams for a whole core
-period outside, and must fail. On run 14's package (layouts of commit
-9816e78) the check gave, in ps at the worst port of each group:
+period outside, and must fail. On run 15's package (layouts of commit
+2ea6f7e) the check gave, in ps at the worst port of each group:
 
 =====  ====================  =====  ======  ============  ==========
 mode   group                 ports  budget  setup slack   hold slack
@@ -264,7 +264,7 @@ mission constraints without their driving cells. Otherwise the driver of the
 clock port would be counted into every arc. The mission constraints hold no
 test pin, so one model serves every mode. Inside the block each tile is timed
 by its own views, and the flat timing check of the project covers the paths
-across both levels. In run 14 sign-off met setup with +8.0 ps and hold with
+across both levels. In run 15 sign-off met setup with +8.0 ps and hold with
 +13.2 ps in the tile and +27.9 ps and +11.9 ps in the top, and flat timing
 met with +2.3 ps and +13.9 ps, each the worst of every mode and corner.
 
@@ -289,7 +289,7 @@ whose top side breaks the tile's budget.
 
 Run 11, on the former 300 ps budgets, had 72 of its 120 timed rows over,
 while flat timing of the same paths met. The budgets were then rederived with
-the top's share (section Timing model). In run 14 all 120 timed rows keep to
+the top's share (section Timing model). In run 15 all 120 timed rows keep to
 the tile's budget. The least margins are +7.7 ps on the NW tile's scan outputs
 at speed, +35.3 ps on the other setup rows and +26.6 ps at hold
 (``handoff/tile_budgets.csv`` gives every row).
@@ -307,7 +307,7 @@ Memory BIST runs March C- on all 116 macros at once. The sequence is:
 5. Drive ``bist_mode`` low, reload the weights and clear every tile.
 
 A pass takes 2,567 core cycles against the 4,000 of the specification (bench
-run ``bist``, run 14), and BIST_STATUS gives the count in bits 31 to 16. While
+run ``bist``, run 15), and BIST_STATUS gives the count in bits 31 to 16. While
 ``bist_mode`` is high ``ev_in_ready`` stays low, and CTRL and every "stopped"
 word of a tile get ERROR.
 
@@ -343,6 +343,13 @@ its BIST_RESULT, the bit, the macro's instance path in the final netlist, its
 cell, unit and index, and the lanes whose data it holds. ``make bist-map``
 writes it from the RTL and the tile netlist, and ``make handoff`` refuses a
 package whose layouts give another map.
+
+The fault testbench (``make bist-faults``) plants stuck-at, transition,
+address and inter-word coupling faults in every macro of the map over five
+passes and reads each tile's BIST_RESULT over AHB-Lite. Every macro failed
+at the bit that the map names, and a clean pass after the faulted ones read
+clean. March C- with solid backgrounds does not detect coupling between bits
+of one word.
 
 Scan chains
 -----------
@@ -381,6 +388,24 @@ edge and its first and last flop. ``make scan-list`` writes it from the chain li
 of the stitch and the final netlists, and ``make handoff`` refuses a package
 whose layouts give another list.
 
+``scan_chain_order.csv`` gives the whole order of every chain, of the block
+and of the tile, flop by flop from ``scan_in`` (position 0) to ``scan_out``.
+Each row holds the level, chain, position, flop instance, cell, clock and
+edge, whether the flop's stored value (Q, the complement of the cell's QN) is
+the inverse of the bit at ``scan_in``, and whether the bit at ``scan_out``
+is the inverse of that value. A tester loads a pattern from it. ``make
+handoff`` writes it from the final netlists, tracing each chain through its
+scan inputs and checking it against the stitch. It is about 7.6 MB and is
+kept in the package only.
+
+A capture cycle was simulated on both final netlists (``make
+scan-capture-tile scan-capture-top``, 64 patterns each). The bits that the
+SoC's patterns must mask are the capture flops of macro read data (2,112 in
+each tile, since the macros are off with ``test_mode`` at 1), the spine's
+reset synchronizer and ``ev_in_ready`` flops, which are outside the chains,
+and the 55 spine flops that these feed in one cycle. Every other bit
+matched the netlist before scan insertion.
+
 Hand-off package
 ----------------
 
@@ -415,6 +440,7 @@ file                                contents
 ``tile_budgets.csv``                per-tile budgets
 ``bist_map.csv``                    BIST map
 ``scan_chains.csv``                 scan chain list
+``scan_chain_order.csv``            order and inversions of every chain, flop by flop
 ``manifest.csv``                    size and SHA-256 of every file, the run, the commit of the
                                     layouts and the commit that wrote the views
 ==================================  ===============================================================
@@ -427,11 +453,12 @@ make target                      writes
 ===============================  ===============================================================
 ``make signoff``                 both levels from the sources to GDS, both whole sign-off runs
                                  and the project's own checks (about two hours)
-``make handoff HANDOFF_RUN=14``  the package in ``build/handoff`` and ``handoff/manifest.csv``
+``make handoff HANDOFF_RUN=15``  the package in ``build/handoff`` and ``handoff/manifest.csv``
 ``make handoff-check``           ``handoff/soc_check.txt``, the port check above
 ``make tile-budgets``            ``handoff/tile_budgets.csv``
 ``make bist-map``                ``handoff/bist_map.csv``
 ``make scan-list``               ``handoff/scan_chains.csv``
+``make scan-order``              ``build/scan/scan_chain_order.csv``, as the package holds it
 ``make pin-table``               the pin table of this note and ``handoff/pins.csv``
 ``make pin-table-check``         nothing; fails when the pin table or list differs from the
                                  package

@@ -1,5 +1,94 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of exedra-npu is commit 2ea6f7e. It adds tests, not design: the
+RTL is that of release 1.0 and the layouts of both levels are built from the
+same inputs. It shows the memory BIST failing where it must, a scan capture
+cycle on both final netlists, and faults special to this design caught by
+sign-off's ``faults`` check.
+
+Run 15 is the release run: ``make signoff SIGNOFF_RUN_ARGS=--release`` in a
+fresh clone of commit 2ea6f7e with an empty build folder.
+
+::
+
+    SIGNOFF PASS npu_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS exedra_npu: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff: 31 of 31 steps passed
+
+What changed
+~~~~~~~~~~~~
+
+- The SRAM models take one planted fault each, off by default: stuck-at,
+  transition, address decoder and inter-word coupling faults, the classes
+  that the specification's Memory BIST section says March C- detects.
+- A fault testbench of the top (``make bist-faults``) plants them in all
+  116 macros over five passes and a clean one, and reads each tile's
+  BIST_RESULT over AHB-Lite against the BIST map.
+- The hand-off gains ``scan_chain_order.csv``, the order and inversions of
+  every chain, traced from the final netlists. ``make scan-capture-tile``
+  and ``make scan-capture-top`` shift 64 random patterns into every chain,
+  take one capture cycle and compare every unloaded bit outside a mask
+  fixed from the netlists with the synthesized netlist, loaded and read by
+  name.
+- Five faults in sign-off's configurations, four at the tile and one at the
+  top (verification note, section Faults in sign-off).
+- make targets for the bench runs from random and unknown start states
+  (``bench-random``, ``bench-four-state``) and a counter of the latency
+  run's flush case (``flush-case``), each with a bad input that must fail.
+- Run ``core_reset`` cuts a CHAN write with a core reset at each of 16 core
+  edges into it and reads every channel word back as 0 after two resets.
+  The bench keeps its twelve runs.
+- ``make signoff`` runs every new test in its script lane, and CI runs them
+  too.
+
+What it shows
+~~~~~~~~~~~~~
+
+- Every macro of the 116 fails at the BIST_RESULT bit that the BIST map
+  names, for every fault class claimed and both macro kinds, read over
+  AHB-Lite within 2,567 core cycles a pass, and the flags read clean at the
+  next pass. A fail flag lost in the reduction fails the test.
+- Every unmasked bit of 64 capture patterns matches the netlist before scan
+  at both levels (678,912 bits of the tile, 2,882,944 of the top). The mask
+  covers the macro read-data captures and, at the top, three flops outside
+  the chains and the 55 they feed. A swapped chain order and an open scan
+  input fail the check.
+- Sign-off's ``faults`` check passed at both levels: a stuck SRAM cell, test
+  logic at a macro's read data, a swapped chain order, a chain ending on a
+  flop without reset and a lost BIST fail flag were each caught.
+- The bench passes from four random starts, from all ones and from unknown
+  state, and the flush case of run ``latency`` is reached.
+- Every timing, size, power, drop, budget, coverage and mutant figure of
+  release 1.0's table repeats in run 15 (run record of release 1.1). The
+  layouts are built from the same inputs, and every file of the hand-off
+  package but the GDS, whose time stamps differ, and the budget table,
+  whose first line names its run, has the SHA-256 of run 14's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Every item of release 1.0's list below stays open, but for these, which
+release 1.1 closes: the bench's missing scan capture and macro faults, the
+RTL runs without a make target, and the flush check that could go empty.
+
+- The surviving top mutant on a channel shift register is now backed by a
+  run, not an argument alone, and still survives, since the reset clears
+  the value it writes.
+- The fault models cover the macros' cells and address decoders, not the
+  test muxes, command copies or row flags of the BIST path, and the
+  functional check after a failed pass exercises NW only.
+- The scan capture runs without delays and pulses both clocks together.
+  Masking the 55 flops that the spine's non-scan flops feed is wider than
+  needed, since ``test_mode`` makes most of them known.
+- March C- with solid backgrounds does not detect coupling between bits of
+  one word, as the specification states.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of exedra-npu is commit 9816e78. It holds the RTL as frozen at
 commit 6979852 with the one change of commit 5d5d53a (reset of the event
@@ -22,7 +111,7 @@ HANDOFF_RUN=14`` then packed the hand-off from that clone's layouts.
     signoff: 19 of 19 steps passed
 
 Targets
--------
+~~~~~~~
 
 Every figure is run 14's, and every limit is the specification's.
 
@@ -68,7 +157,7 @@ timing figures were recorded on run 13's layout, and its power and bench
 figures are run 11's.
 
 Hand-off
---------
+~~~~~~~~
 
 The package (``make handoff``) holds the top GDS, the top abstract, the top's
 Liberty at the slow, typical and fast corners, the top netlist, one SPEF a
@@ -80,7 +169,7 @@ model as the SoC loads it. The integration note describes the package, its
 pins, budgets, BIST sequence and scan chains.
 
 Open items and weaknesses
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Estimates. The SRAM macros are the kit's stand-ins, with typical-only
   timing views (a 10% derate) and the specification's assumed power (3 mW for

@@ -244,7 +244,12 @@ The last column names the rows of the design review that each run covers.
        expected). No ``ev_in_`` transfer from the next edge, and
        ``ev_out_valid`` low from the edge after, until ``ev_in_ready`` rises 34
        edges after the release. ID is read at once and must be served within
-       100 cycles. Then full traffic must give exact results. Finally every
+       100 cycles. Every CHAN word of every tile must then read 0. A CHAN
+       write is cut by a one-cycle core reset 0 to 15 core edges after its
+       transfer starts, 16 times, and must end in ERROR, after which the
+       word reads 0. Every CHAN word is written with 0x000F_ABFF, the core is
+       reset alone, and every CHAN word must read 0 again. Then full traffic
+       must give exact results. Finally every
        tile register, all 64 CHAN words included, is written away from its
        reset value and read back, every CHAN word is set to 0x000F_ABFF (a
        scale of 0xAB sets every flop of its Booth digits), the idle tiles are
@@ -454,6 +459,7 @@ channel shift held at 0                                core_reset    tally again
 macro writes not blocked by ``test_mode``              bist          WEIGHT written with test_mode high
 accumulator writes not blocked by ``test_mode``        bist          PREACT mismatch
 one node of the second record's serializer tree stuck  idle          event out of the expected order
+compare slices' shift registers without reset          core_reset    CHAN word after a core reset in mid-traffic
 =====================================================  ============  ===========================================
 
 Two planted faults were not caught, and cannot be seen at the ports:
@@ -476,12 +482,21 @@ reset has acted and clears every tile before use. Sign-off's gate-level
 simulation runs all twelve runs on the synthesized and final netlists of both
 levels from seeds 1 to 3 and from all ones, and passed in runs 11 and 14.
 
-On the RTL we built the bench with Verilator's ``--x-initial unique
---x-assign unique`` and ran all twelve runs with ``+verilator+rand+reset+2``
-and ``+verilator+seed+N`` for N of 1 to 4, and once from all ones
-(``+verilator+rand+reset+1``). These runs were made by hand, and the passing
-set below once, on the RTL of commit 7ea0dda. No make target repeats them,
-and they have not been repeated since the RTL change of commit 5d5d53a.
+On the RTL, ``make bench-random`` builds the bench with Verilator's
+``--x-initial unique --x-assign unique`` and runs all twelve runs with
+``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N of 1 to 4, and
+once from all ones (``+verilator+rand+reset+1``). ``make bench-four-state``
+runs all twelve in the four-state simulator from unknown values. A run
+passes when it exits 0 within 120 s and ends with ``BENCH PASS``. Both
+targets read the bench's files and runs from the design file, and the
+tile's design names the same bench sources, runs and top as the top's, so
+one build serves both levels. Each target checks that this still holds and
+stops otherwise. ``make bench-random-bad`` and ``make
+bench-four-state-bad`` run ``credits`` on a copy of the emitter whose
+``flush_outstanding`` has no reset. Started at 1 or unknown, the flag never
+clears and the tile never stops, and both must fail with "not stopped after
+20000 cycles". All these passed in run 15, 60 random-start runs and 12
+four-state runs.
 
 The tile's assertion ``queue_overflow`` in ``link_input`` first stopped every
 run of seed 1 at time 0, in ``u_tile_se``. It was disabled only by the tile's
@@ -501,6 +516,117 @@ target repeats them. In run 11 the simulator also ran ``workload`` and
 idle power (``make block-idle-power``), where registers start at random
 values and other nets at 0, and all four runs printed ``BENCH PASS``.
 
+Memory BIST with planted faults
+-------------------------------
+
+The SRAM models hold one fault each, set by hierarchical reference and off
+by default: a cell stuck at 0 or 1, a cell that can't rise or can't fall, an
+address that reaches another word, and coupling from an aggressor cell in
+one word to a victim cell in another (a rise that sets or inverts the
+victim, or a victim held at 0 while the aggressor holds 1). These are the
+classes that March C- with solid backgrounds detects, as the specification
+gives them. The fault sits in the array, so both ports of the two-port macro
+see it.
+
+The fault testbench (``tests/bist/bist_faults_tb.sv``, ``make bist-faults``)
+instantiates the top and reaches each macro by the instance path of the BIST
+map, which a script turns into the fault plan at build time. A path that
+the RTL lacks stops the build. Macro k of a tile (bit k of BIST_RESULT) gets
+a fault in pass p when bit p of k + 1 is set, so five passes fault every
+macro at least once, 284 faults in all, and each tile's expected result is
+known exactly. The classes are spread so that each is planted in both macro
+kinds, at word 0 and at the last word that BIST reaches (255 or 127), and at
+the lowest and highest bit.
+
+Each pass follows the BIST sequence of the integration note at the core
+clock: every tile stopped, ``bist_mode`` high, bit 0 of BIST_CTRL written,
+BIST_STATUS polled until done. Every tile's BIST_RESULT must then hold
+exactly the faulted macros' bits and bit 31, within 4,000 core cycles (every
+pass takes 2,567). The faults are removed, ``bist_mode`` goes low, the
+weights are reloaded, every tile is cleared, and the cases of run ``bist``
+(``bist_config1``, ``bist_events1``) must give the model's
+pre-activations and activations. A sixth pass with no fault must read
+clean, which shows that the sticky flags clear at the next ``bist_start``.
+The run also checks that every one of the 116 macros was seen at the bit
+that the BIST map names.
+
+``make bist-faults-bad`` must fail three times: with one planted fault left
+out of pass 0, with a fault on a macro that pass 0 must read clean, and with
+a map whose path names no macro of the RTL. The run takes about 2 s in the
+simulator.
+
+Scan capture
+------------
+
+``make scan-order`` traces every chain of both final netlists from its
+``scan_out`` back to its ``scan_in`` through the scan inputs, checks the
+order against the stitch reports, and writes the hand-off file
+``scan_chain_order.csv``: level, chain, position, flop, cell, clock, edge,
+and the inversion from ``scan_in`` to the flop's stored value and from the
+flop to ``scan_out``. The tile has 16 chains of 795 flops and the top 72
+chains of 113 to 795 flops, 53,549 flops in all.
+
+``make scan-capture-tile`` and ``make scan-capture-top`` simulate each final
+netlist with the kit's cell models. With ``test_mode`` at 1 and the resets
+held inactive, 64 random patterns are shifted into every chain at once with
+``scan_en`` at 1 on a 100 MHz clock that drives every clock port, one
+capture edge follows with ``scan_en`` at 0, and the result is shifted out
+while the next pattern goes in. The other inputs take a random value for
+each pattern. The reference is the synthesized netlist before scan
+insertion, in a simulation of its own: each flop is loaded by name with the
+value that the pattern and the chain's inversions put in it, read back to
+check the load, clocked once and read by name.
+
+The masked bits are written from the netlists before any simulation:
+
+===================================  ==============  ==============
+cause                                tile            top
+===================================  ==============  ==============
+capture flops of macro read data     2,112 flops     8,448 flops
+flops outside the chains             none            3 (reset synchronizer, ``ev_in_ready``)
+one-cycle fan-out of those flops     none            55 flops
+===================================  ==============  ==============
+
+The macros are off with ``test_mode`` at 1, so their capture flops hold
+unknown values. The flops outside the chains are never unloaded, and the 55
+flops that they feed are masked although ``test_mode`` makes most of them
+known. Any unknown or mismatch outside the mask fails. In run 15 the tile
+compared 678,912 bits and the top 2,882,944, with no mismatch and no
+unknown bit outside the mask.
+
+``make scan-capture-bad`` must fail twice: on a copy of the order with two
+flops of tile chain 0 swapped (60 mismatches), and on a copy of the tile
+netlist with one flop's scan input left open (46,098 unknown bits outside
+the mask). Two flops that hold their value through the capture look the same
+either way round, so the swap is made on two link input data flops, which
+change. The tile's root clock gate enable is itself a random chain bit, and
+the gate was open in 29 of the 64 patterns. The simulation has no delays and
+pulses both clocks together, so crossings capture as if synchronous.
+
+Faults in sign-off
+------------------
+
+Sign-off's ``faults`` check plants each fault below in a copy of the project
+and runs the check or make target named, which must pass without the fault
+and fail with it.
+
+==========================  =====  ===============================================  =============================
+fault                       level  planted                                          caught by
+==========================  =====  ===============================================  =============================
+``sram_stuck_cell``         tile   cell 127 of word 255 stuck at 1 in every         bench run ``bist``
+                                   256x128 model (a patch)
+``capture_test_logic``      tile   an AND gate with ``test_mode`` on one read       ``make check-macro-capture``
+                                   data bit, in the copied final netlist
+``chain_order_swap``        tile   two flops of tile chain 0 swapped in the chain   ``make scan-capture-tile``
+                                   order
+``chain_end_no_reset``      tile   ``scan_out[0]`` driven from a link input queue   ``make reset-x-tile``
+                                   flop, which has no reset, in the copied final
+                                   netlist
+``bist_flag_lost``          top    the fail flag of accumulator macro 9 (bit 13)    ``make bist-faults``
+                                   masked in the BIST reduction (a patch to the
+                                   RTL)
+==========================  =====  ===============================================  =============================
+
 Mutants
 -------
 
@@ -509,18 +635,18 @@ logic, at the top level and in the tile, and runs every run against each. The
 bars are 26 of 30 and 14 of 20. The first column gives the first draw, on the
 bench before the checks above, for which no run record was kept. The second
 gives the draws of commit 7ea0dda (the tile's draw gave the same in run 9),
-the third run 11's whole sign-off runs and the fourth those of run 14, the
-release run, on the same draw. The RTL changed in between, so
-some of the draws differ.
+the third run 11's whole sign-off runs and the last two those of runs 14
+and 15, the release runs of releases 1.0 and 1.1, on the same draw. The RTL
+changed in between, so some of the draws differ.
 
-=====================  ============  ==============  ============  ============
-level                  first draw    commit 7ea0dda  run 11        run 14
-=====================  ============  ==============  ============  ============
-top, all modules       26 of 30      27 of 30        27 of 30      28 of 30
-top, control logic     14 of 20      16 of 20        16 of 20      17 of 20
-tile, all modules      29 of 30      30 of 30        30 of 30      30 of 30
-tile, control logic    17 of 20      18 of 20        20 of 20      20 of 20
-=====================  ============  ==============  ============  ============
+=====================  ============  ==============  ============  ============  ============
+level                  first draw    commit 7ea0dda  run 11        run 14        run 15
+=====================  ============  ==============  ============  ============  ============
+top, all modules       26 of 30      27 of 30        27 of 30      28 of 30      28 of 30
+top, control logic     14 of 20      16 of 20        16 of 20      17 of 20      17 of 20
+tile, all modules      29 of 30      30 of 30        30 of 30      30 of 30      30 of 30
+tile, control logic    17 of 20      18 of 20        20 of 20      20 of 20      20 of 20
+=====================  ============  ==============  ============  ============  ============
 
 Two tile survivors of that draw got checks of their own afterwards, and the
 tile's draw then caught 30 of 30 and 20 of 20 (runs 10 and 11, the draw's one
@@ -533,8 +659,12 @@ equivalent mutant, a constant bit in the MAC lanes, being replaced):
   still fill every slot, which the specification defers to the end of the
   input. The ``latency`` run now sets this up (input channels 12 and 13,
   records of 4 and 8 channels) and checks that the change is sent once, after
-  the input stops. The case rests on the present credit return timing, and
-  can stop reaching the mutant if that changes, while still passing.
+  the input stops. The case rests on the present credit return timing.
+  ``make flush-case`` runs ``latency`` in a harness around the bench that
+  counts, inside every tile's emitter, the flushes that find both records
+  taken and see one free within the next six cycles, and fails when it counts
+  none. It counts one, in NW (run 15). ``make flush-case-bad`` runs ``idle``,
+  which never reaches the case, and must fail.
 - The clear's pending phase missing from the clearing flag reads 0 for one
   cycle between two clears written back to back. The ``clear`` run writes
   two clears 40 times, against an event stream that starts one core cycle
@@ -576,11 +706,16 @@ The survivors now, and why no port-level check sees them:
 
    * - mutant
      - reason
-   * - channel shift register written in the first cycle of a reset
-     - the access ends with that cycle and the reset, which the sequencer
-       holds for at least 16 cycles, clears the register in the cycles
-       after, so the value never outlives the reset. No bench run puts a
-       core reset inside a CHAN write, so this rests on the argument alone
+   * - channel shift register written in a cycle of a reset (NE, the
+       shift of channel 7, whose write enable ignores the reset)
+     - the write lands in one cycle of the reset, which the sequencer holds
+       for at least 16 cycles and which clears the register in the cycles
+       after, so the value never outlives the reset. Run ``core_reset`` now
+       cuts a CHAN write with a core reset at each of 16 core edges into
+       it, one of them on the cycle in which the tile writes the word (seen
+       with a probe in a copy of the bench), and the word reads 0 after.
+       A copy of the slice with this change on every lane passes the run,
+       as the argument says
    * - the last-sent macro read in every memory access
      - memory words are served only while the tile is stopped, when nothing
        reads the last-sent capture
@@ -597,9 +732,10 @@ The survivors now, and why no port-level check sees them:
        same
 
 Run 11's whole top run passed the mutant check with 27 of 30 and 16 of 20,
-inside the bars. Run 14's, on the same draw, caught 28 of 30 and 17 of 20,
-and its five survivors are exactly the five above (numbers 6, 9, 92, 106 and
-109 of the draw).
+inside the bars. Runs 14 and 15, on the same draw, caught 28 of 30 and 17
+of 20, and their five survivors are exactly the five above (numbers 6, 9,
+92, 106 and 109 of the draw). The new parts of run ``core_reset`` did not
+change that.
 
 Coverage
 --------
@@ -639,17 +775,17 @@ Not covered
 - Rows R8, R9, R10, R11, S4 (timing), F1, F2 and F3 of the design review are
   sign-off, flow and size checks, not testbench runs. The bench assumes
   ``LANES`` of 64.
-- The bench can't inject a macro fault, since it may not reach inside the
-  design, so a failing BIST result is never seen. It takes a set bit of
-  BIST_RESULT as a failed macro, which the interface note does not state.
-- The bench does not exercise scan. ``scan_en`` is held at 0, and
+- The sign-off bench can't plant a macro fault, since it may not reach
+  inside the design. The fault testbench below does, on the RTL only. It
+  models faults of the cells and the address decoder, not of the test
+  muxes, command copies or row flags, and its functional check after a
+  failed pass exercises NW only.
+- The sign-off bench does not exercise scan. ``scan_en`` is held at 0, and
   ``test_mode`` is high only for the check of the macro enables in ``bist``.
-  The scan shift simulation of every chain at both levels
-  (``make scan-shift-tile scan-shift-top``, 16 tile and 72 top chains,
-  passed in run 14) shifts the chains, but no run takes capture cycles. What
-  ``test_mode`` does to the mask macro is not seen, because its content shows
-  only through flushes that the stale read data of test mode makes
-  unpredictable.
+  Scan shift and capture are checked on the final netlists below, in zero
+  delay with both clocks pulsed together. What ``test_mode`` does to the
+  mask macro is not seen, because its content shows only through flushes
+  that the stale read data of test mode makes unpredictable.
 - Exact event streams are checked only in the sparse runs and the directed
   cases. Elsewhere the output is held to the tallies and the rules above,
   which hold whatever the timing.
@@ -693,8 +829,22 @@ bench::
         -Mdir build/tb/obj -o bench FILES
     build/tb/obj/bench +test=workload +period_ns=0.678
 
-``make bench`` builds and runs all twelve. For random start states, add
-``--x-initial unique --x-assign unique`` to the build and
-``+verilator+rand+reset+2 +verilator+seed+N`` to each run. All twelve runs
-together take about 12 seconds in Verilator. The four-state runs above
-have no make target.
+``make bench`` builds and runs all twelve, which together take about 17
+seconds in Verilator. The other tests of this note run by make, each with a
+``-bad`` target that must fail:
+
+======================================  ==========================================  ==========
+target                                  runs                                        time
+======================================  ==========================================  ==========
+``bench-random``                        twelve runs from four random starts and     2.5 min
+                                        all ones
+``bench-four-state``                    twelve runs from unknown state              15 s
+``flush-case``                          ``latency`` with the flush-case counter     1 min
+``bist-faults``                         six BIST passes with planted faults         5 s
+``scan-capture-tile``                   64 capture patterns on the tile             25 s
+``scan-capture-top``                    64 capture patterns on the top              2 min
+======================================  ==========================================  ==========
+
+``make signoff`` runs them all in its script lane. CI runs them all too, the
+bench tests beside the layout flows and the scan capture checks after the
+top's flow.

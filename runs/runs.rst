@@ -38,4 +38,6 @@ record               level  stage reached     WNS (ps)  TNS (ns)  hold   overflo
 12_release           top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
 13_release_1_0       tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
 13_release_1_0       top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
+14_release_1_1       tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
+14_release_1_1       top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
 ===================  =====  ================  ========  ========  =====  =========  ===  ============

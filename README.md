@@ -6,36 +6,41 @@ engine recomputes a 3x3 convolution only where an input changed, so a still
 scene costs little. Four identical hardened tiles (`npu_tile`, 64 MAC lanes
 and 29 SRAM macros each) sit around a spine (`npu_spine`) that holds the
 event router, the AHB-Lite slave and its bridge, the BIST sequencer and the
-reset and clock roots. This is release 1.0, commit 9816e78.
-Run 14 built both levels from an empty build folder in a fresh clone of that
-commit, and both whole sign-off runs with `--release` ended SIGNOFF PASS.
-Every script of the project passed, the per-tile budget table and flat
-timing across both levels included. doc/release.rst is the release note.
+reset and clock roots. This is release 1.1, commit 2ea6f7e, which adds tests
+to release 1.0 (commit 9816e78) and keeps its RTL and layouts. Run 15 built
+both levels from an empty build folder in a fresh clone of that commit, and
+both whole sign-off runs with `--release` ended SIGNOFF PASS, the project's
+own faults included. Every script of the project passed: the per-tile budget
+table, flat timing, memory BIST with faults planted in all 116 macros, and
+a scan capture cycle on both final netlists among them. doc/release.rst is
+the release note.
 
 ![The routed tile](doc/images/tile.png)
 
 The routed tile (written by `make doc/images/tile.png`); the routed top
 level, with the tiles drawn as their abstracts, is doc/images/top.png
-(written by `make top-route` as its route picture), both from run 14.
+(written by `make top-route` as its route picture), both from run 14, whose
+layouts run 15 repeats.
 
 ## Targets
 
-Release 1.0 (commit 9816e78). Every figure is from run 14
-(runs/13_release_1_0.rst): `make signoff SIGNOFF_RUN_ARGS=--release` in a
+Release 1.1 (commit 2ea6f7e). Every figure is from run 15
+(runs/14_release_1_1.rst): `make signoff SIGNOFF_RUN_ARGS=--release` in a
 fresh clone of that commit with an empty build folder. runs/signoff.csv keeps
 the recorded figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (30 checks), both with the release bars | whole runs with --release |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (30 checks), top PASS (31 checks), both with the release bars and the project's faults | whole runs with --release |
 | core clock, tile, all modes and corners | 678 ps (1.475 GHz), hold 8 ps | setup +8.0 ps, hold +13.2 ps | tile sign-off |
 | core clock, top, all modes and corners | 678 ps, hold 8 ps | setup +27.9 ps, hold +11.9 ps | top sign-off |
 | flat timing across both levels | every mode, SS and FF | setup +2.3 ps, hold +13.9 ps, shift setup +3.61 ns (6 sessions) | make flat-timing |
 | per-tile budgets | at least 300 ps outside each tile port at speed and 4 ns in shift, per port (implementation note, Tile port budgets) | held: all 120 timed rows, least margin +7.7 ps (NW scan outputs at speed) | make tile-budgets |
 | input deltas retired per tile | at most 9.0 cycles | 9.00 | bench run workload |
 | tile output to another tile's input | at most 6 cycles | 5 | bench run latency |
-| BIST of all 116 macros | at most 4,000 cycles | 2,567, each result read over AHB-Lite | bench run bist |
+| BIST of all 116 macros | at most 4,000 cycles | 2,567, each result read over AHB-Lite; every macro fails at its map bit with a planted fault | bench run bist, make bist-faults |
 | flops per scan chain | at most 800 | 795 (tile), 113 to 366 (spine); shift simulation passes every chain | handoff/scan_chains.csv, make scan-shift-tile scan-shift-top |
+| full scan | every flop on a chain but the named ones | 53,549 of 53,552 flops chained; a capture cycle of 64 patterns a level matches the netlist before scan in every unmasked bit | make scan-capture-tile scan-capture-top |
 | outputs known after reset | no output port unknown | none unknown at either level, scan outputs and data ports included | make reset-x reset-x-tile reset-x-top-netlist |
 | outline | tile at most 46,190 um2, die at most 221,357 um2 | 46,097 um2 (215.568 x 213.840 um), 220,970 um2 (494.208 x 447.120 um) | sign-off goals |
 | tile utilization at RTL freeze | 62% | 62.1% placed (65.1% routed) | scripts/targets.py |
@@ -55,9 +60,12 @@ the recorded figures.
     make top-route   # the top level to a routed layout
     make signoff-tile signoff-top   # whole sign-off runs
     make signoff     # both levels to GDS, both whole runs with --record and the own scripts (about two hours, outside CI)
-    make signoff SIGNOFF_RUN_ARGS=--release   # the same with the release bars, as run 14 made it
-    make handoff HANDOFF_RUN=14   # the hand-off package in build/handoff, with its manifest
+    make signoff SIGNOFF_RUN_ARGS=--release   # the same with the release bars, as run 15 made it
+    make handoff HANDOFF_RUN=15   # the hand-off package in build/handoff, with its manifest
     make tile-budgets             # the per-tile budget table, handoff/tile_budgets.csv
+    make bist-faults              # memory BIST with faults planted in every macro
+    make scan-capture-tile scan-capture-top   # a scan capture cycle on each final netlist
+    make bench-random bench-four-state flush-case   # bench runs from random and unknown starts, the flush case
 
 The sign-off command `signoff` of this machine is a tool that the project
 needs; its configuration is in signoff/, and only SIGNOFF PASS counts as
@@ -85,24 +93,24 @@ tools used besides are Verilator, OpenROAD, OpenSTA, KLayout and rumur.
 
 ## Closed and open
 
-Every figure of this README comes from run 14, the release run of commit
-9816e78 (layouts of that commit). The commits after it change documents,
-generated tables (the budget table, the hand-off manifest, the SoC-side check
-and the pin table), the layout pictures and tools/README.rst, and move the
-one-tile idle power run from open tools to the team's simulator and router
-(commit 8cf6ce2). That run gives 1.39% on run 14's layouts, where run 14 gave
-1.45%, and the whole-block figures of the table do not change (checked in a
-clean clone on run 14's layouts).
+Every figure of this README comes from run 15, the release run of commit
+2ea6f7e. Its layouts are built from the same inputs as release 1.0's, and
+every layout, timing, power and drop figure repeats run 14's. The commits
+after 2ea6f7e change documents and the generated hand-off files.
 
 Closed: the specification, interface note and review table (every finding
 with its state); the RTL at full size, passing the twelve bench runs; the two
 protocol models; coverage and mutants; both levels from an empty build folder
-to GDS and SIGNOFF PASS at both levels with the release bars; flat timing
-across both levels; the per-tile budgets, held at every tile, port group and
-mode; the scan chain list and the shift simulation of every chain; four-state
-reset checks of the top RTL and of both final netlists; the test-logic check
+to GDS and SIGNOFF PASS at both levels with the release bars, with sign-off's
+faults check passing on five faults of the project's own; flat timing across
+both levels; the per-tile budgets, held at every tile, port group and mode;
+memory BIST seen to fail at the right bit for every macro and every fault
+class that March C- detects, read over AHB-Lite; the scan chain list and
+order, the shift simulation of every chain and a capture cycle on both final
+netlists; four-state reset checks of the top RTL and of both final netlists;
+the bench runs from random and unknown starts by make; the test-logic check
 at the macros; the SLVT, utilization, drop sum and whole-block idle power
-figures; the hand-off package by make from run 14's layouts, with its
+figures; the hand-off package by make from run 15's layouts, with its
 manifest and the SoC-side check of the top's timing model.
 
 Open (doc/release.rst gives each with its reason): the power, drop and SRAM
@@ -110,9 +118,8 @@ delay figures are estimates on the kit's SRAM stand-ins; the sign-off
 command samples DRC windows, traces LVS without device extraction and
 compares equivalence with scan off, as the release note lists; the scan-output
 budget margin is thin (+7.7 ps); five top mutants survive, argued in the
-verification note to change no port, one of them on the argument alone; the
-flush test rests on the present credit return timing; the bench takes no
-scan capture cycles and can't inject a macro fault; the random-state and
-four-state runs of the RTL were made by hand and have no make target; flat
+verification note to change no port, one of them now backed by a run that
+puts a core reset inside a CHAN write; the fault models leave out the test
+muxes and flags of the BIST path; the scan capture runs without delays; flat
 timing and the budget table run in open tools, each for a recorded failure
 of the team's tools (tools/README.rst).
