@@ -251,8 +251,9 @@ ci-lane-layout:
 	wait; \
 	$(call ci_step,checks-layout,$(if $(TILE_LAYOUT_DEF)$(TOP_LAYOUT_DEF),,nothing is placed yet))
 
-# The tile's early check ends the top lane, which is the shorter one after the
-# tile flow (about 10 minutes against 14 for the tile's layout checks, CI of 02c7e80).
+# The tile's early check and the scan capture checks end the top lane, since
+# the capture mask reads both final netlists. That lane is now the longer one
+# after the tile flow (about 16 minutes against 12, CI of 2ea6f7e).
 ci-lane-tile-layout:
 	@$(call ci_step,layout-tile,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
 	$(call ci_step,check-macro-capture) \

@@ -43,7 +43,11 @@ What changed
   edges into it and reads every channel word back as 0 after two resets.
   The bench keeps its twelve runs.
 - ``make signoff`` runs every new test in its script lane, and CI runs them
-  too.
+  too: the bench tests beside the layout flows and the scan capture checks
+  after the top's flow. Only the whole sign-off runs of ``make signoff``
+  plant the five faults, since CI runs no ``faults`` check. CI passed 27 of
+  27 steps on a clean clone of commit 2ea6f7e with an empty HOME, in 1,921 s
+  against 1,766 s before.
 
 What it shows
 ~~~~~~~~~~~~~

@@ -154,3 +154,9 @@ Not checked
 - The scan capture runs without delays, with both clocks pulsed together.
   The tile's root clock gate enable is a random chain bit, so the gated
   flops of a tile captured in 29 of the 64 patterns.
+- CI (``.ci/run``) passed 27 of 27 steps on a clean clone of commit
+  2ea6f7e with an empty HOME in 1,921 s (1,766 s on the last clone of
+  release 1.0's line). Its longest lane is now the top's: flow, early and
+  layout checks, equivalence, the tile's early check and the scan capture
+  checks. The commits after 2ea6f7e (documents, generated hand-off files, a
+  Makefile comment) were not run through CI again.
