@@ -23,7 +23,7 @@ TOP_LAST_NETLIST := $(TOP_DIR)/final/exedra_npu.v
 TOP_SCAN_STITCHED := 1
 TOP_LAYOUT_DEF := $(TOP_DIR)/final/exedra_npu.def
 TOP_ROUTED := 1
-TOP_CHECKS := top-check-floorplan top-check-power-sources
+TOP_CHECKS := top-check-floorplan top-check-power-sources top-check-pins
 
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) TOP_DIR=$(TOP_DIR) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) \
@@ -48,6 +48,27 @@ $(eval $(call top_stage,5_scan_stitch,scan_stitch,$(TOP_DIR)/4_global_place.odb)
 $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_scan_stitch.odb))
 $(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb $(TILE_LIB_FAST)))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb))
+
+# OUTLINE TRIALS
+# Each trial outline runs from the floorplan through the clock tree to global
+# route in a folder of its own, where the route stage stops and reports. A
+# trial may set floors on the column width and the strip height (um).
+TOP_TRIALS := narrow:0:0 mid:38.448:0 bumps24:45.360:0
+TOP_TRIAL_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_global_place:global_place \
+  5_scan_stitch:scan_stitch 6_place:place 7_cts:cts 8_global:route
+
+top-trials: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(SRAM_VIEWS)
+	for trial in $(TOP_TRIALS); do \
+	  IFS=: read name column south <<< "$$trial"; dir=build/exedra_npu_trial_$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/reports; \
+	  for stage in $(TOP_TRIAL_STAGES); do \
+	    $(top_env) TOP_DIR=$$dir TOP_TRIAL=1 TOP_COLUMN_FLOOR=$$column TOP_SOUTH_FLOOR=$$south \
+	      $(PNR) flow/top/$${stage#*:}.tcl > $$dir/$${stage%%:*}.log 2>&1 \
+	      || { tail -20 $$dir/$${stage%%:*}.log; echo "top-trials: $$name failed at $${stage%%:*}"; exit 1; }; \
+	  done; \
+	  echo "top-trials: $$name"; grep -h "^die\|^spine column\|^south strip" $$dir/reports/floorplan.rpt; \
+	  grep -h "GRT-9011\|^route:" $$dir/8_global.log; cat $$dir/reports/8_global_groups.txt; \
+	done
 
 # STATIC DROP
 # The layout tool's own analysis, with every tile at TILE_POWER_MW, until sign-off
@@ -81,6 +102,23 @@ top-check-floorplan: $(TOP_LAYOUT_DEF) scripts/check_top_floorplan.py scripts/ch
 	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_LAYOUT_DEF) --settings flow/top/settings.tcl \
 	  --chains $(TOP_DIR)/scan_chains.txt --lef $(PLATFORM_DIR)/lef --lef $(dir $(TILE_LEF))
 
+# PIN DISTANCES
+# No scan, event or clock port may lie further from the column than in
+# release 1.1. The bad case moves one NW scan output 30 um west.
+TOP_PIN_LIMITS := flow/top/pin_distance_limits.csv
+pin_distances = $(PYTHON) scripts/pin_distances.py --lef $(TILE_LEF) --limits $(TOP_PIN_LIMITS)
+
+top-check-pins: $(TOP_LAYOUT_DEF) scripts/pin_distances.py $(TOP_PIN_LIMITS)
+	$(pin_distances) --def $(TOP_LAYOUT_DEF)
+
+top-check-pins-bad: $(TOP_LAYOUT_DEF) scripts/pin_distances.py $(TOP_PIN_LIMITS)
+	mkdir -p $(TOP_DIR)/pins_bad
+	awk '/^    - scan_out\[5\] /{moved=1} moved && /FIXED|PLACED/{sub(/\( [0-9]+ /, "( " $$4 - 30000 " "); moved=0} {print}' \
+	  $(TOP_LAYOUT_DEF) > $(TOP_DIR)/pins_bad/exedra_npu.def
+	! $(pin_distances) --def $(TOP_DIR)/pins_bad/exedra_npu.def | tee $(TOP_DIR)/pins_bad/check.txt
+	grep -q "^pin distances: scan_out\[5\] lies" $(TOP_DIR)/pins_bad/check.txt
+	@echo "top-check-pins-bad: the moved scan output failed, as it must"
+
 # FINAL LAYOUT
 # The routed checkpoint is the final one. Its GDS places the tile's own GDS at
 # each of the four instances, and the SRAM stand-ins stay empty cells.
@@ -106,7 +144,7 @@ $(TOP_FINAL)/exedra_npu.v $(TOP_FINAL)/exedra_npu.odb $(TOP_FINAL)/exedra_npu.sp
 
 # TARGETS
 .PHONY: top-floorplan top-pdn top-place top-ir top-cts top-route top-final top-power-sources top-check-power-sources \
-        top-check-floorplan
+        top-check-floorplan top-check-pins top-check-pins-bad top-trials
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb $(TOP_REPORTS)/1_floorplan.png
 top-pdn: $(TOP_DIR)/3_pdn.odb $(TOP_REPORTS)/3_pdn.png

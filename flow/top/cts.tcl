@@ -32,91 +32,39 @@ foreach pair $roots {
 }
 puts "cts: [llength $roots] root clock gates on core_clk"
 
-# SPINE DELAY
-# The tree builder counts the tiles' insertion delay, but on its own wire
-# estimate it left the spine's registers up to 50 ps ahead of the tiles'
-# registers. Buffers go in front of every branch of the tree that feeds spine
-# registers alone, until the spine's mean arrival meets the tiles'.
-proc clock_loads {net} {
-  set loads {}
+# TILE CLOCK LEAVES
+# The tree builder hangs each pair of tile clock pins on one side of the
+# column on a leaf buffer of its own, placed where its cluster fell. In the
+# outline trials the two leaves lay 35 to 50 um along the column from their
+# pins, one north and one south of the centre, and the east pair came 24 ps
+# after the west on global routes. Each buffer that drives tile clock pins
+# alone goes to the middle of its pins, just inside the column.
+set tile_pins [lmap tile {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {[[ord::get_db_block] findInst $tile] findITerm core_clk}]
+set moved_leaves 0
+foreach net [lsort -unique [lmap pin $tile_pins {$pin getNet}]] {
+  set loads [clock_loads $net]
+  set only_tiles 1
+  foreach load $loads {
+    if {![[[$load getInst] getMaster] isBlock]} {
+      set only_tiles 0
+    }
+  }
+  if {!$only_tiles} {
+    continue
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      lassign [beside_tile_pins $loads] x y
+      $leaf setLocation [um_to_dbu $x] [um_to_dbu $y]
+      incr moved_leaves
     }
   }
-  return $loads
 }
+puts "cts: $moved_leaves tile clock leaves moved beside their pins"
 
-proc clock_output {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    return [[$inst findITerm GCLK] getNet]
-  }
-  if {[regexp {^(BUF|INV|HB)} $master]} {
-    return [[$inst findITerm Y] getNet]
-  }
-  return ""
-}
-
-proc feeds_tile {net} {
-  foreach iterm [clock_loads $net] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return 1
-    }
-    set output [clock_output $inst]
-    if {$output ne "" && $output ne "NULL" && [feeds_tile $output]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc spine_branch_heads {net} {
-  set heads {}
-  foreach iterm [clock_loads $net] {
-    set inst [$iterm getInst]
-    set output [clock_output $inst]
-    if {[[$inst getMaster] isBlock] || $output eq "" || $output eq "NULL"} {
-      continue
-    }
-    if {[feeds_tile $output]} {
-      lappend heads {*}[spine_branch_heads $output]
-    } else {
-      lappend heads $iterm
-    }
-  }
-  return $heads
-}
-
-proc tile_register_arrival {insertion} {
-  set arrivals [lmap tile {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {
-    expr {[get_property [get_pins $tile/core_clk] arrival_max_rise] + $insertion}
-  }]
-  return [mean $arrivals]
-}
-
-estimate_parasitics -placement
-set insertion [tile_insertion $::env(TILE_LIB_SLOW)]
-set heads [spine_branch_heads [[[ord::get_db_block] findBTerm core_clk] getNet]]
-set gap [expr {[tile_register_arrival $insertion] - [mean [spine_clock_arrivals core_clk]]}]
-set buffer_delay 0.0
-set spine_delays 0
-while {[llength $heads] > 0 && $spine_delays < $max_clock_delay_buffers && $gap > $buffer_delay / 2} {
-  foreach head $heads {
-    lassign [cell_centre [$head getInst]] x y
-    set buffer [insert_buffer -load_pins [list [sta::db_to_sta_pin $head]] -buffer_cell $clock_delay_buffer \
-      -location [list $x $y] -buffer_name spine_delay -net_name spine_delay]
-    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-  }
-  incr spine_delays
-  estimate_parasitics -placement
-  set remaining [expr {[tile_register_arrival $insertion] - [mean [spine_clock_arrivals core_clk]]}]
-  set buffer_delay [expr {$gap - $remaining}]
-  set gap $remaining
-}
-puts [format "cts: %d buffers in front of %d spine branches, tiles %+.1f ps from the spine's mean" \
-  $spine_delays [llength $heads] $gap]
+# SPINE AND TILE DELAY
+balance_tile_clocks cts placement
 
 # HCLK DELAY
 # In scan shift both clocks come from one source and are timed together, but

@@ -6,6 +6,22 @@ load_stage 5_scan_stitch
 # stand, timing-driven, before they are legalized.
 global_placement -incremental -timing_driven -density $place_density
 
+# REGIONS
+# The regions have placed their units, and go now. Legalization kept every
+# cell outside a group out of its region, so repair and clock buffers piled
+# along the centre region's edges, up to 45 um from the tile clock pins that
+# they drive.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS
 # Every signal port gets its own buffer next to the pin, so that no port
 # drives or is driven by logic directly.

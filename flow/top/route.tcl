@@ -8,13 +8,36 @@ add_test_modes
 
 # GLOBAL ROUTE
 # M2 gives up a fifth of its tracks to the pin access of the spine's cells.
-set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M2 $m2_access_share
+file delete -force $report_dir/8_route_congestion.rpt
 global_route -congestion_report_file $report_dir/8_route_congestion.rpt -verbose
+
+# CLOCK BALANCE ON GLOBAL ROUTES
+balance_tile_clocks route global_routing
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# OUTLINE TRIALS
+# A trial outline stops here, with its timing, congestion and clock balance on
+# the global routes, and a parasitics file of the slow corner for the budget
+# table.
+if {[info exists ::env(TOP_TRIAL)] && $::env(TOP_TRIAL)} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing -spef_file $top_dir/8_global.spef
+  report_top_timing 8_global 1
+  if {[file exists $report_dir/8_route_congestion.rpt]} {
+    file copy -force $report_dir/8_route_congestion.rpt $report_dir/8_global_congestion.rpt
+  }
+  report_route_congestion 8_global $report_dir
+  report_tile_clock_balance $report_dir/8_global_tiles.rpt
+  save_stage 8_global
+  exit
+}
 
 # SCAN FEEDTHROUGHS
 # A tile's scan output has 350 ps outside the tile at speed, and the block's
@@ -149,6 +172,7 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 }
 report_top_timing 8_route 1
 report_route_congestion 8_route $report_dir
+report_tile_clock_balance $report_dir/8_route_tiles.rpt
 set summary [open $report_dir/8_route_timing.txt a]
 puts $summary "router_violations $drc_count"
 puts $summary "parasitics $parasitics"

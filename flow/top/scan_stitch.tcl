@@ -273,8 +273,15 @@ foreach item $chains {
   $root setPlacementStatus PLACED
   incr chain
 }
-foreach net [lsort -unique $replaced_nets] {
-  if {$net ne $scan_enable} {
+# Removing one net's dead logic can take another listed net with it, so the
+# nets are found again by name.
+set replaced_names [lsort -unique [lmap net $replaced_nets {
+  if {$net eq $scan_enable} continue
+  $net getName
+}]]
+foreach name $replaced_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
     remove_dead_logic $net
   }
 }

@@ -7,8 +7,11 @@ set tile_halo_x 1.08                  ;# spine cells clear of the tile pins
 set growth 1.2                        ;# scan flops, repair buffers and clock tree over the synthesized area
 set spine_util 0.5
 set centre_util 0.4
-set min_column_width 30.0
-set min_south_height 15.0
+set column_track_use 0.5              ;# for through nets, which took 26% of the free tracks at release 1.1
+set strip_track_use 0.5               ;# for the ports, where 1.1's busiest strip cut used 17 to 39% a layer
+set m2_access_share 0.2               ;# of M2, taken by the cells' pin access
+set column_grid 0.432                 ;# 9 M5 tracks and 8 sites, so the east tiles' pins stay on their tracks
+set south_grid 2.16
 set pin_margin_rows 2                 ;# rows left out above the pin edge
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -17,6 +20,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set pin_layer M5
 set pin_pitch 0.768                   ;# 16 M5 tracks
 set pin_group_gap 3.84
+set column_pin_pitch 0.384            ;# 8 M5 tracks, for the event, clock and tile scan ports
+set column_pin_group_gap 1.92
 
 # POWER GRID
 set bump_pitch 20.0                   ;# checkerboard, so each rail has a bump every 40 um

@@ -187,6 +187,135 @@ proc report_tile_clock_balance {file} {
   close $out
 }
 
+# SPINE AND TILE DELAY
+# The tree builder counts the tiles' insertion delay, but on its own wire
+# estimate it left the spine's registers up to 50 ps ahead of the tiles'
+# registers in run 6, and 13.6 to 15.4 ps behind them in run 11. Where the
+# tiles are late, buffers go in front of every branch of the tree that feeds
+# spine registers alone, and where they are early, in front of each tile's
+# clock pin, until the spine's mean arrival meets the tiles' within half a
+# buffer's delay. The clock tree stage balances on its wire estimate and the
+# route stage once more on the global routes, which moved the balance by up
+# to 29 ps in the outline trials.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return ""
+}
+
+proc feeds_tile {net} {
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    set output [clock_output $inst]
+    if {$output ne "" && $output ne "NULL" && [feeds_tile $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spine_branch_heads {net} {
+  set heads {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set output [clock_output $inst]
+    if {[[$inst getMaster] isBlock] || $output eq "" || $output eq "NULL"} {
+      continue
+    }
+    if {[feeds_tile $output]} {
+      lappend heads {*}[spine_branch_heads $output]
+    } else {
+      lappend heads $iterm
+    }
+  }
+  return $heads
+}
+
+proc tile_register_arrival {insertion} {
+  set arrivals [lmap tile {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {
+    expr {[get_property [get_pins $tile/core_clk] arrival_max_rise] + $insertion}
+  }]
+  return [mean $arrivals]
+}
+
+proc beside_tile_pins {iterms} {
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend xs [expr {$x + ($x < $middle ? 1 : -1) * [um_to_dbu 2.0]}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [dbu_to_um [mean $xs]] [dbu_to_um [mean $ys]]]
+}
+
+proc balance_tile_clocks {stage estimate} {
+  global max_clock_delay_buffers clock_delay_buffer
+  set block [ord::get_db_block]
+  set insertion [tile_insertion $::env(TILE_LIB_SLOW)]
+  set spine_heads [spine_branch_heads [[$block findBTerm core_clk] getNet]]
+  set tile_heads [lmap tile {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {[$block findInst $tile] findITerm core_clk}]
+  estimate_parasitics -$estimate
+  set gap [expr {[tile_register_arrival $insertion] - [mean [spine_clock_arrivals core_clk]]}]
+  set steps [dict create spine 0.0 tile 0.0]
+  set rounds [dict create spine 0 tile 0]
+  while {[tcl::mathop::+ {*}[dict values $rounds]] < $max_clock_delay_buffers} {
+    set side [expr {$gap >= 0 ? "spine" : "tile"}]
+    set heads [expr {$side eq "spine" ? $spine_heads : $tile_heads}]
+    if {[llength $heads] == 0 || abs($gap) <= [dict get $steps $side] / 2} {
+      break
+    }
+    if {$estimate eq "global_routing"} {
+      global_route -start_incremental
+    }
+    foreach head $heads {
+      if {$side eq "spine"} {
+        lassign [cell_centre [$head getInst]] x y
+      } else {
+        lassign [beside_tile_pins [list $head]] x y
+      }
+      set buffer [insert_buffer -load_pins [list [sta::db_to_sta_pin $head]] -buffer_cell $clock_delay_buffer \
+        -location [list $x $y] -buffer_name ${side}_delay -net_name ${side}_delay]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    }
+    if {$estimate eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental
+    }
+    dict incr rounds $side
+    estimate_parasitics -$estimate
+    set remaining [expr {[tile_register_arrival $insertion] - [mean [spine_clock_arrivals core_clk]]}]
+    dict set steps $side [expr {abs($gap - $remaining)}]
+    set gap $remaining
+    if {[dict get $steps $side] < 0.5} {
+      break
+    }
+  }
+  puts [format "%s: %d buffers in front of %d spine branches and %d in front of each tile, tiles %+.1f ps from the spine's mean" \
+    $stage [dict get $rounds spine] [llength $spine_heads] [dict get $rounds tile] $gap]
+}
+
 # SPINE UNITS
 # A unit is an instance one level below u_spine. Flat netlists name cells
 # u_spine.u_unit.x and hierarchical ones u_spine/u_unit/x, so both separators
