@@ -58,6 +58,7 @@ include scripts/targets.mk
 include scripts/block_idle_power.mk
 include scripts/flat_timing.mk
 include scripts/tile_budgets.mk
+include scripts/hold_breakdown.mk
 include handoff/handoff.mk
 include scripts/pin_table.mk
 include scripts/bench_runs.mk
@@ -207,7 +208,7 @@ check-macro-capture-bad: $(SRAM_VIEWS)
 # The steps run in lanes side by side, each lane in order, and every step adds
 # a line to the tally, which the last line counts.
 CI_DIR := build/ci
-CI_STEPS := 27
+CI_STEPS := 28
 
 define ci_step
 	start=$$(date +%s); \
@@ -251,11 +252,11 @@ ci-lane-layout:
 	wait; \
 	$(call ci_step,checks-layout,$(if $(TILE_LAYOUT_DEF)$(TOP_LAYOUT_DEF),,nothing is placed yet))
 
-# The tile's early check and the scan capture checks end the top lane, since
-# the capture mask reads both final netlists. That lane is now the longer one
-# after the tile flow (about 16 minutes against 12, CI of 2ea6f7e).
+# Checks that read the tile alone run in the tile's lane. The scan capture
+# checks end the top lane, since the capture mask reads both final netlists.
 ci-lane-tile-layout:
 	@$(call ci_step,layout-tile,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
+	$(call ci_step,early-tile) \
 	$(call ci_step,check-macro-capture) \
 	$(call ci_step,check-macro-capture-bad) \
 	$(call ci_step,equiv-tile)
@@ -265,7 +266,7 @@ ci-lane-top-layout:
 	$(call ci_step,early-top) \
 	$(call ci_step,layout-top,$(if $(TOP_LAYOUT_DEF),,the top is not placed yet)) \
 	$(call ci_step,equiv-top) \
-	$(call ci_step,early-tile) \
+	$(call ci_step,top-check-pins-bad,$(if $(TOP_LAYOUT_DEF),,the top is not placed yet)) \
 	$(call ci_step,scan-capture-tile) \
 	$(call ci_step,scan-capture-top) \
 	$(call ci_step,scan-capture-bad)
@@ -298,7 +299,7 @@ ci:
 # Each step's output is kept in build/signoff_steps/STEP.log.
 SIGNOFF_FLOWS := flow-tile flow-top
 SIGNOFF_RUNS := signoff-tile signoff-top
-SIGNOFF_SCRIPTS := checks-layout scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist \
+SIGNOFF_SCRIPTS := checks-layout top-check-pins-bad scan-list scan-shift-tile scan-shift-top reset-x reset-x-tile reset-x-top-netlist \
   reset-x-bad check-macro-capture check-macro-capture-bad idle-power block-idle-power flat-timing \
   bist-faults bist-faults-bad bench-random bench-random-bad bench-four-state bench-four-state-bad flush-case \
   flush-case-bad scan-order scan-capture-tile scan-capture-top scan-capture-bad

@@ -49,6 +49,15 @@ $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_scan_stitch.odb))
 $(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb $(TILE_LIB_FAST)))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb))
 
+# DEMAND
+# Cells, tracks and distances of the column and the strip on the routed top,
+# which the outline rule of the floorplan stage is held to.
+TOP_DEMAND_WIDTHS ?= 33.264,38.448,45.360,63.072
+
+top-demand: $(TOP_LAYOUT_DEF) scripts/top_demand.py
+	$(PYTHON) scripts/top_demand.py --def $(TOP_LAYOUT_DEF) --tile-lef $(TILE_LEF) --out build/top_demand \
+	  --strip-height $$(awk '/^south strip/ {print $$3}' $(TOP_REPORTS)/floorplan.rpt) --widths $(TOP_DEMAND_WIDTHS)
+
 # OUTLINE TRIALS
 # Each trial outline runs from the floorplan through the clock tree to global
 # route in a folder of its own, where the route stage stops and reports. A
@@ -144,7 +153,7 @@ $(TOP_FINAL)/exedra_npu.v $(TOP_FINAL)/exedra_npu.odb $(TOP_FINAL)/exedra_npu.sp
 
 # TARGETS
 .PHONY: top-floorplan top-pdn top-place top-ir top-cts top-route top-final top-power-sources top-check-power-sources \
-        top-check-floorplan top-check-pins top-check-pins-bad top-trials
+        top-check-floorplan top-check-pins top-check-pins-bad top-trials top-demand
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb $(TOP_REPORTS)/1_floorplan.png
 top-pdn: $(TOP_DIR)/3_pdn.odb $(TOP_REPORTS)/3_pdn.png

@@ -122,3 +122,10 @@ reason = "the slave takes BUSY as IDLE and SEQ as NONSEQ, so only bit 1 of HTRAN
 patch = "tests/faults/bist_flag_lost.patch"
 command = "make bist-faults"
 says = "u_tile_nw/u_mac_lanes.g_slice[9].u_slice.u_accumulator.u_macro not seen at map bit 13"
+
+# OUTLINE OF RELEASE 1.2
+# The top's own goal, 5% under release 1.1's die of 220,970 um2. The locked
+# bound in the limits is the outline at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 210000
