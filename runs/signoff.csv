@@ -19,19 +19,19 @@ exedra_npu,bench_two_layer_cycles,46
 exedra_npu,bench_workload_end_ns,31223
 exedra_npu,bench_workload_link_load,0.99
 exedra_npu,bench_workload_start_ns,28068
-exedra_npu,cell_area_um2,1929.33
-exedra_npu,core_area_um2,220703
-exedra_npu,die_area_um2,220970
+exedra_npu,cell_area_um2,1877.61
+exedra_npu,core_area_um2,203379
+exedra_npu,die_area_um2,203630
 exedra_npu,excepted_endpoints,376
 exedra_npu,exceptions,13
-exedra_npu,hold_slack_ns,0.011871
+exedra_npu,hold_slack_ns,0.009806
 exedra_npu,max_delays_ns,0.678
 exedra_npu,period_ns,0.678
 exedra_npu,power_mw,252.666
-exedra_npu,setup_slack_ns,0.027941
+exedra_npu,setup_slack_ns,0.042012
 exedra_npu,synth_cells,8746
 exedra_npu,timed_endpoints,20340
-exedra_npu,wire_length_um,231455
+exedra_npu,wire_length_um,160391
 npu_tile,bench_bist_cycles,2567
 npu_tile,bench_chain_turn_longest_run,2
 npu_tile,bench_chain_turn_switches,45
