@@ -226,7 +226,7 @@ define ci_lane
 	( $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; cat $(CI_DIR)/$(1).log ) &
 endef
 
-.PHONY: ci-lane-tile-bench ci-lane-top-bench ci-lane-layout ci-lane-tile-layout ci-lane-top-layout
+.PHONY: ci-lane-tile-bench ci-lane-top-bench ci-lane-layout ci-lane-tile-layout ci-lane-tile-early ci-lane-top-layout
 
 ci-lane-tile-bench:
 	@$(call ci_step,model-tests) \
@@ -248,15 +248,20 @@ ci-lane-layout:
 	$(call ci_step,synth-top) \
 	$(call ci_step,flow-tile,$(if $(TILE_FLOW),,the tile flow defines no stage yet)) \
 	$(call ci_lane,ci-lane-tile-layout) \
+	$(call ci_lane,ci-lane-tile-early) \
 	$(call ci_lane,ci-lane-top-layout) \
 	wait; \
 	$(call ci_step,checks-layout,$(if $(TILE_LAYOUT_DEF)$(TOP_LAYOUT_DEF),,nothing is placed yet))
 
-# Checks that read the tile alone run in the tile's lane. The scan capture
-# checks end the top lane, since the capture mask reads both final netlists.
+# Checks that read the tile alone run in the tile's two lanes, the early
+# check on its own, since the tile's layout check takes about 11 minutes. The
+# scan capture checks end the top lane, since the capture mask reads both
+# final netlists.
+ci-lane-tile-early:
+	@$(call ci_step,early-tile)
+
 ci-lane-tile-layout:
 	@$(call ci_step,layout-tile,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
-	$(call ci_step,early-tile) \
 	$(call ci_step,check-macro-capture) \
 	$(call ci_step,check-macro-capture-bad) \
 	$(call ci_step,equiv-tile)
