@@ -64,7 +64,7 @@ include scripts/pin_table.mk
 include scripts/bench_runs.mk
 
 .PHONY: help views synth-tile synth-top bench signoff-tile signoff-top early-tile early-top \
-        equiv-tile equiv-top flow-tile flow-top layout-tile layout-top checks-layout lock-tile lock-top model-tests ci clean \
+        equiv-tile equiv-top flow-tile flow-top layout-tile layout-tile-macros layout-tile-rest layout-top checks-layout lock-tile lock-top model-tests ci clean \
         check-macro-capture check-macro-capture-bad signoff
 
 help:
@@ -164,6 +164,20 @@ layout-tile: views
 	$(SIGNOFF) signoff/npu_tile.toml -D layout_def=$(TILE_LAYOUT_DEF) --out build/signoff/npu_tile.layout \
 	  --only $(call layout_checks,$(TILE_ROUTED))
 
+# For CI's lanes the tile's layout checks run as two sign-off runs side by
+# side, since the macro check takes about six of their thirteen minutes.
+TILE_LAYOUT_REST := $(subst macros$(comma),,$(call layout_checks,$(TILE_ROUTED)))
+
+layout-tile-macros: views
+	@test -n "$(TILE_LAYOUT_DEF)" || { echo "layout-tile-macros: the tile flow names no DEF yet (TILE_LAYOUT_DEF)"; exit 1; }
+	$(SIGNOFF) signoff/npu_tile.toml -D layout_def=$(TILE_LAYOUT_DEF) --out build/signoff/npu_tile.layout_macros \
+	  --only macros
+
+layout-tile-rest: views
+	@test -n "$(TILE_LAYOUT_DEF)" || { echo "layout-tile-rest: the tile flow names no DEF yet (TILE_LAYOUT_DEF)"; exit 1; }
+	$(SIGNOFF) signoff/npu_tile.toml -D layout_def=$(TILE_LAYOUT_DEF) --out build/signoff/npu_tile.layout_rest \
+	  --only $(TILE_LAYOUT_REST)
+
 layout-top: views
 	@test -n "$(TOP_LAYOUT_DEF)" || { echo "layout-top: the top flow names no DEF yet (TOP_LAYOUT_DEF)"; exit 1; }
 	$(SIGNOFF) signoff/exedra_npu.toml -D layout_def=$(TOP_LAYOUT_DEF) --out build/signoff/exedra_npu.layout \
@@ -208,7 +222,7 @@ check-macro-capture-bad: $(SRAM_VIEWS)
 # The steps run in lanes side by side, each lane in order, and every step adds
 # a line to the tally, which the last line counts.
 CI_DIR := build/ci
-CI_STEPS := 28
+CI_STEPS := 29
 
 define ci_step
 	start=$$(date +%s); \
@@ -253,15 +267,16 @@ ci-lane-layout:
 	wait; \
 	$(call ci_step,checks-layout,$(if $(TILE_LAYOUT_DEF)$(TOP_LAYOUT_DEF),,nothing is placed yet))
 
-# Checks that read the tile alone run in the tile's two lanes, the early
-# check on its own, since the tile's layout check takes about 11 minutes. The
-# scan capture checks end the top lane, since the capture mask reads both
-# final netlists.
+# Checks that read the tile alone run in the tile's two lanes, the tile's
+# layout checks split between them (about 8 and 6 minutes) and the early
+# check beside the shorter part. The scan capture checks end the top lane,
+# since the capture mask reads both final netlists.
 ci-lane-tile-early:
-	@$(call ci_step,early-tile)
+	@$(call ci_step,early-tile) \
+	$(call ci_step,layout-tile-macros,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet))
 
 ci-lane-tile-layout:
-	@$(call ci_step,layout-tile,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
+	@$(call ci_step,layout-tile-rest,$(if $(TILE_LAYOUT_DEF),,the tile is not placed yet)) \
 	$(call ci_step,check-macro-capture) \
 	$(call ci_step,check-macro-capture-bad) \
 	$(call ci_step,equiv-tile)
