@@ -112,9 +112,14 @@ the spine's synthesized area needs it. The die area is within 1% of the
 the lane-group column fixes the tile height.
 
 Run 11's die is 495.072 x 447.120 um (221,357 um2). The taller tile sets its
-height. The top floorplan derives the spine column (63.072 um) from the area
+height. The top floorplan derived the spine column (63.072 um) from the area
 of the centre units and the height of the link zone, and the channel between
-north and south tiles is 4.344 um (note "Top floorplan", section Outline).
+north and south tiles is 4.344 um. Release 1.2 derives the column and the
+strip from measured demand instead (note "Top floorplan", section Outline):
+in run 17 the column is 33.264 um and the strip 6.48 um, and the die
+464.400 x 438.480 um (203,630 um2). The strip's rows run the whole die width
+under the south tiles' halo, and the tap stage places their taps as in any
+other row, so the 15 um floor was not needed.
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``exedra_npu`` is handed to chip integration as one hard block in ASAP7. In
-run 15's layout it is |die outline|. Four hardened copies of ``npu_tile``
+run 18's layout it is |die outline|. Four hardened copies of ``npu_tile``
 (|tile outline| each, instances ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``
 and ``u_tile_se``) sit around the spine, which is flat in the top. Every
 signal pin is on the south edge on M5, facing the fabric. The block routes
@@ -10,24 +10,26 @@ signals up to M7 and uses M8 and M9 for its power grid alone. Its abstract
 blocks M1 to M9 over the whole outline, so no SoC wire may cross it. Ports
 and registers are given in the note "Interface of exedra-npu".
 
-This note describes release 1.1 (commit 2ea6f7e). Run 15, the release run,
+This note describes release 1.2 (commit 0c9d14d). Run 18, the release run,
 built both levels from an empty build folder in a fresh clone of that commit,
 and the whole sign-off run of each level ended SIGNOFF PASS with the release
-bars. The package described here was built from those layouts, which repeat
-those of release 1.0. Every figure below is run 15's.
+bars. The package described here was built from those layouts. The tile's
+layout is release 1.1's, and the top's die is 7.8% smaller. Every figure
+below is run 18's.
 
 Outline and pins
 ----------------
 
 The floorplan stage derives the outline afresh in every run. The die is two
-tile widths plus the spine column, whose width follows the synthesized area
-of the spine's centre units on a 0.432 um grid. The height is the south strip
-for the pins, two tile heights and the 4.344 um channel between the north and
-south tiles. The note "Top floorplan" (section Outline) gives the rules.
-Run 14's die is 494.208 x 447.120 um (220,970 um2), inside the die area goal
-set at RTL freeze (at most 221,357 um2). A tile or spine that synthesizes one
-grid step smaller makes the die narrower, as the rederived tile budgets did
-by 0.864 um against run 11.
+tile widths plus the spine column, and its height is the south strip for the
+pins, two tile heights and the 4.344 um channel between the north and south
+tiles. The column and the strip are sized from the spine's demand, the
+column on a 0.432 um grid and the strip on a 2.16 um grid, as the note "Top
+floorplan" (section Outline) gives. Run 18's die is 464.400 x 438.480 um
+(203,630 um2), under the goal of 210,000 um2 of release 1.2 and the area set
+at RTL freeze (at most 221,357 um2). Release 1.1's die was 494.208 x
+447.120 um, so the block is 29.808 um narrower and 8.640 um lower, and the
+SoC must take its outline, pins and bumps from this package.
 
 The pins are placed in groups from west to east with ``core_clk`` on the
 spine's centre line, so their x positions move with the die width. The SoC
@@ -49,8 +51,10 @@ Power
 The SoC feeds the grid from 16 um bumps on M9. They stand on a 20 um grid,
 in a checkerboard centred on the die, with VDD where both the column and the
 row index are even and VSS where both are odd. Each rail therefore has a bump
-every 40 um in x and y. On run 15's die that gives 24 columns from x =
-17.10 um and 22 rows from y = 13.56 um, 132 bumps of each rail.
+every 40 um in x and y. On run 18's die that gives 23 columns from x =
+12.20 um and 22 rows from y = 9.24 um, 132 VDD and 121 VSS bumps. Release
+1.1's die had 24 columns and 132 bumps of each rail. The east-most VSS column
+now stands at x = 432.20 um, 32.2 um from the east edge over the SE tile.
 
 ======  ===================================================  ===============================
 layer   shape                                                joined to
@@ -67,7 +71,7 @@ M1, M2  0.018 um rails of the spine's standard cells         M7 through via stac
 The tiles keep M5 and M6 for their own grid, and the top adds nothing on
 those layers. The sign-off drop analysis is static and takes its supplies at
 four points for each bump, 4 um above and below its centre on both of its
-straps, 528 points for each rail.
+straps, 528 points for VDD and 484 for VSS.
 
 The specification allows a static drop of 3% a rail (21 mV of the 0.7 V at
 which the drop is checked). The tile takes 0.8% and the top 2.2%, and the two
@@ -78,16 +82,18 @@ clocking, power and test" (section Power and IR drop) derives the split.
 figure                             limit   value
 =================================  ======  ==========================================
 tile drop, VDD and VSS             0.8%    0.36%, 0.36%
-top drop, VDD and VSS              2.2%    1.51% (10.6 mV), 1.66% (11.6 mV)
-sum of both levels, VDD and VSS    3%      1.87%, 2.02%
+top drop, VDD and VSS              2.2%    1.62% (11.4 mV), 1.41% (9.9 mV)
+sum of both levels, VDD and VSS    3%      1.98%, 1.77%
 tile power                                 60.7 mW
-block power                                248.9 mW, 242.9 mW of it in the four tiles
+block power                                249.3 mW, 242.9 mW of it in the four tiles
 =================================  ======  ==========================================
 
-The worst VDD drop lies in ``u_tile_nw`` and the worst VSS drop in
-``u_tile_se``. The block draws about 356 mA at 0.7 V, or 2.7 mA a bump. In
-idle the whole block draws 4.92% of its full-load standard-cell power at the
-slow corner and 3.21% at the typical one. The power figures rest on the specified SRAM
+The worst VDD drop lies at ``u_tile_nw``'s supply pins and the worst VSS drop
+at ``u_tile_sw``'s (9.87 mV, with ``u_tile_se`` at 9.82 mV, where release
+1.1's worst VSS drop of 11.6 mV lay). The block draws about 356 mA at 0.7 V, or 2.7 mA a VDD bump and 2.9 mA a VSS
+bump. In
+idle the whole block draws 5.02% of its full-load standard-cell power at the
+slow corner and 3.31% at the typical one. The power figures rest on the specified SRAM
 power (3 mW for each active 256x128 macro, 1.5 mW for each 128x64 macro), so
 they and the drop are estimates.
 
@@ -195,13 +201,15 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's port registers.
 The package lists that arrival for each corner and clock
-(``exedra_npu_clock_arrival.csv``). In run 15's package it is 400.8 ps for
-``core_clk`` and 423.5 ps for ``hclk`` at the slow corner, and 241.3 and
-251.5 ps at the fast corner. The timing model does not carry it, so the SoC
-must clock its registers on these ports that much after the block's clock
-pins, as for any block with its own clock tree. At sign-off every port
-register's clock lay within 5.3 ps of the mean on ``core_clk`` and 0.5 ps
-on ``hclk`` at the slow corner.
+(``exedra_npu_clock_arrival.csv``). In run 18's package it is 478.0 ps for
+``core_clk`` and 466.7 ps for ``hclk`` at the slow corner, and 289.3 and
+278.8 ps at the fast corner (400.8, 423.5, 241.3 and 251.5 ps at release
+1.1). The timing model does not carry it, so the SoC must clock its
+registers on these ports that much after the block's clock pins, as for any
+block with its own clock tree. The core tree is 77 ps deeper than at release
+1.1, because the balance step added delay buffers on both sides of the tree
+(note "Top floorplan", section Clocks). Sign-off's clock check gave a port
+skew of 94.6 ps at the slow corner (137.8 ps at release 1.1).
 
 ========================================  ============  ===========  ============  ==========
 ports                                     modes         input delay  output delay  clock
@@ -234,20 +242,20 @@ reads the block's slow timing model into a wrapper of its own, in a fresh
 timing session for each mode, with the SoC's port registers clocked at the
 block's mean clock arrival. It refuses a package that differs from its
 manifest. ``make handoff-check-bad`` asks the event streams for a whole core
-period outside, and must fail. On run 15's package (layouts of commit
-2ea6f7e) the check gave, in ps at the worst port of each group:
+period outside, and must fail. On run 18's package (layouts of commit
+0c9d14d) the check gave, in ps at the worst port of each group:
 
 =====  ====================  =====  ======  ============  ==========
 mode   group                 ports  budget  setup slack   hold slack
 =====  ====================  =====  ======  ============  ==========
-func   event inputs          34     300     52.7          69.7
-func   event outputs         34     300     123.9         110.4
-func   bus inputs            61     1,100   808.3         72.7
-func   bus outputs           34     1,100   942.9         169.2
-shift  core inputs           108    4,000   3,654.9       69.7
-shift  core outputs          105    4,000   5,265.4       110.4
-shift  bus inputs            62     4,000   5,158.3       72.7
-shift  bus outputs           35     4,000   5,292.9       169.2
+func   event inputs          34     300     70.5          100.1
+func   event outputs         34     300     132.4         102.7
+func   bus inputs            61     1,100   874.0         71.4
+func   bus outputs           34     1,100   1,057.5       164.9
+shift  core inputs           108    4,000   3,744.2       82.8
+shift  core outputs          105    4,000   5,293.3       102.7
+shift  bus inputs            62     4,000   5,224.0       71.4
+shift  bus outputs           35     4,000   5,407.5       164.9
 =====  ====================  =====  ======  ============  ==========
 
 BIST gives the same figures as func. The worst setup port is ``ev_out_ready``
@@ -264,9 +272,9 @@ mission constraints without their driving cells. Otherwise the driver of the
 clock port would be counted into every arc. The mission constraints hold no
 test pin, so one model serves every mode. Inside the block each tile is timed
 by its own views, and the flat timing check of the project covers the paths
-across both levels. In run 15 sign-off met setup with +8.0 ps and hold with
-+13.2 ps in the tile and +27.9 ps and +11.9 ps in the top, and flat timing
-met with +2.3 ps and +13.9 ps, each the worst of every mode and corner.
+across both levels. In run 18 sign-off met setup with +8.0 ps and hold with
++13.2 ps in the tile and +42.0 ps and +9.8 ps in the top, and flat timing
+met with +2.4 ps and +10.7 ps, each the worst of every mode and corner.
 
 Each tile has at least 300 ps outside it on every port in func and BIST and
 4 ns in shift, counted from its own mean clock arrival, and more where the
@@ -289,9 +297,10 @@ whose top side breaks the tile's budget.
 
 Run 11, on the former 300 ps budgets, had 72 of its 120 timed rows over,
 while flat timing of the same paths met. The budgets were then rederived with
-the top's share (section Timing model). In run 15 all 120 timed rows keep to
-the tile's budget. The least margins are +7.7 ps on the NW tile's scan outputs
-at speed, +35.3 ps on the other setup rows and +26.6 ps at hold
+the top's share (section Timing model). In run 18 all 120 timed rows keep to
+the tile's budget. The least margins are +27.8 ps on the NE tile's scan
+outputs at speed (+7.7 ps on the NW tile's at release 1.1), +72.5 ps on the
+configuration rows and +24.8 ps at hold, on the SE tile's BIST outputs
 (``handoff/tile_budgets.csv`` gives every row).
 
 BIST map
@@ -307,7 +316,7 @@ Memory BIST runs March C- on all 116 macros at once. The sequence is:
 5. Drive ``bist_mode`` low, reload the weights and clear every tile.
 
 A pass takes 2,567 core cycles against the 4,000 of the specification (bench
-run ``bist``, run 15), and BIST_STATUS gives the count in bits 31 to 16. While
+run ``bist``, run 18), and BIST_STATUS gives the count in bits 31 to 16. While
 ``bist_mode`` is high ``ev_in_ready`` stays low, and CTRL and every "stopped"
 word of a tile get ERROR.
 
@@ -453,7 +462,7 @@ make target                      writes
 ===============================  ===============================================================
 ``make signoff``                 both levels from the sources to GDS, both whole sign-off runs
                                  and the project's own checks (about two hours)
-``make handoff HANDOFF_RUN=15``  the package in ``build/handoff`` and ``handoff/manifest.csv``
+``make handoff HANDOFF_RUN=18``  the package in ``build/handoff`` and ``handoff/manifest.csv``
 ``make handoff-check``           ``handoff/soc_check.txt``, the port check above
 ``make tile-budgets``            ``handoff/tile_budgets.csv``
 ``make bist-map``                ``handoff/bist_map.csv``

@@ -15,23 +15,23 @@ by stage. Each stage writes a checkpoint, a DEF and its reports under
 is read from its abstract and from its slow and fast timing views, as the tile
 flow writes them.
 
-Figures are those of run 11 unless another run is named or they describe an
-earlier trial.
+Figures are those of run 17, the layout of release 1.2, unless another run
+is named or they describe an earlier trial.
 
 Tiles
 -----
 
-The tile abstract is 216.000 x 213.840 um. The tiles are placed by instance
+The tile abstract is 215.568 x 213.840 um. The tiles are placed by instance
 name, with the orientations of the architecture plan (section First
 floorplan).
 
 =========  =============  ===========  ===================  ====================================
 tile       instance       orientation  origin (um)          spine edge
 =========  =============  ===========  ===================  ====================================
-NW         ``u_tile_nw``  R0           (0.000, 233.280)     east, link pins at its south end
-NE         ``u_tile_ne``  MY           (279.072, 233.280)   west, link pins at its south end
-SW         ``u_tile_sw``  MX           (0.000, 15.096)      east, link pins at its north end
-SE         ``u_tile_se``  R180         (279.072, 15.096)    west, link pins at its north end
+NW         ``u_tile_nw``  R0           (0.000, 224.640)     east, link pins at its south end
+NE         ``u_tile_ne``  MY           (248.832, 224.640)   west, link pins at its south end
+SW         ``u_tile_sw``  MX           (0.000, 6.456)       east, link pins at its north end
+SE         ``u_tile_se``  R180         (248.832, 6.456)     west, link pins at its north end
 =========  =============  ===========  ===================  ====================================
 
 The tile is 4,455 M4 pitches tall, an odd number. A copy mirrored about x
@@ -51,8 +51,9 @@ Outline
 -------
 
 The floorplan stage derives the outline from the tile abstract and from the
-spine's synthesized cells each time it runs, and writes the figures to
-``reports/floorplan.rpt``.
+spine's synthesized cells each time it runs, and writes every term to
+``reports/floorplan.rpt``. The tiles fill 90.6% of the die. The column and
+the south strip hold the spine.
 
 The spine's cells are sorted into units, a unit being an instance one level
 below ``u_spine``. Flat synthesis keeps the unit in the names of registers and
@@ -68,81 +69,181 @@ talks to:
   that its cells reach.
 
 Anything else, such as the reset sequencer and its pipeline to the tiles, is
-placed freely by timing.
+placed freely by timing. We add a fifth to the synthesized area for scan
+flops, repair buffers and the clock tree, and plan the centre units at 40% of
+their region and the rest of the spine at 50%.
 
-The centre units must sit within the link zone, the stretch of the column
-between the link pins of the four tiles. We plan the centre units at 40% of
-their region and the rest of the spine at 50%, after adding a fifth to the
-synthesized area for scan flops, repair buffers and the clock tree.
+The column is as wide as the widest of three needs, on a grid of 0.432 um
+(9 M5 tracks and 8 sites), so that the east tiles' pins stay on their
+tracks:
 
-=====================  ======================================  ===========
-quantity               rule                                    value
-=====================  ======================================  ===========
-link pin reach         from the tile's centre end, abstract    27.67 um
-link zone height       2 x link pin reach + channel            59.66 um
-column width           centre area x 1.2 / 0.4 / link zone     63.072 um
-                       height + 2 halos, at least 30 um, on
-                       a 0.432 um grid
-south strip height     (south + skid area) x 1.2 / 0.5 /       15.12 um
-                       die width, at least 15 um, on a
-                       2.16 um grid
-die width              2 x tile width + column width           495.072 um
-die height             south strip + 2 x tile height +         447.120 um
-                       channel
-=====================  ======================================  ===========
+- The centre units talk to the tiles' link, configuration and BIST pins,
+  which reach 56.76 um from each tile's centre end (``bist_fail``). Their
+  region spans that zone of all four tiles, 2 x 56.76 + 4.32 = 117.84 um of
+  the column, and grows along the column rather than across it.
+- The event and clock ports lie under the column, as in release 1.1 (see
+  Pins).
+- The nets that join a port, a south unit or a skid buffer to a north tile
+  or a centre unit cross the column past the south tiles. Each takes a
+  vertical track at half of those that M3, M5 and M7 offer after the M7
+  straps.
 
-With run 11's spine (8,708 cells, 2,672 registers after synthesis) the
-centre units take 1,204 um2, the south units 99 um2 and the skid buffers
-116 um2. The rows start two rows (0.54 um) above the south edge, so that the
-lowest supply rail and its via stacks keep clear of the pins.
+The strip is as tall as the taller of two needs, on a grid of 2.16 um: the
+horizontal tracks on M2 (less a fifth for pin access), M4 and M6 for the
+ports beside the column on its busier side, at half their number, and rows
+for the skid buffers under the column's pin groups, above the two rows of
+pin margin and below the tiles' halo. The south units sit in the column's
+foot.
+
+=======================  =====================================  ==========
+term                     rule                                   run 17
+=======================  =====================================  ==========
+centre units             1,205.2 um2 x 1.2 / 0.4 / 117.84 um    32.843 um
+                         + 2 halos
+event and clock ports    70 ports at 0.384 um, two 1.92 um      32.112 um
+                         gaps, + 2 halos
+crossing nets            318 nets / (60.7 tracks/um x 0.5)      12.635 um
+                         + 2 halos
+column width             widest, on the 0.432 um grid           33.264 um
+ports beside the column  160 west / (58.7 tracks/um x 0.5)      5.45 um
+skid buffers             116.4 um2 x 1.2 / 0.5 / 84.9 um        5.99 um
+                         + 0.54 + 2.16 um
+south strip height       taller, on the 2.16 um grid            6.48 um
+die width                2 x 215.568 + column                   464.400 um
+die height               strip + 2 x 213.840 + 4.32             438.480 um
+=======================  =====================================  ==========
+
+The die is 203,630 um2, 7.8% under release 1.1's 494.208 x 447.120 um
+(220,970 um2), and under the goal of 210,000 um2 in the top's sign-off
+configuration. The centre units limit the column, and the event and clock
+ports need almost as much. A narrower column would stretch the centre region
+past the tile pins that its units talk to, and a pin pitch below 0.384 um for
+the 70 event and clock ports was not tried. The skid buffers limit the
+strip.
+
+Demand
+~~~~~~
+
+``make top-demand`` measures the routed top: cells by class and place,
+the wires across every horizontal cut of the column and every vertical cut
+of the strip against the free tracks, and the distance from each tile pin to
+the spine registers it reaches. Release 1.1 (run 15) and release 1.2 (run 17)
+compare as follows.
+
+=======================================  ====================  ====================
+figure                                   run 15                run 17
+=======================================  ====================  ====================
+column x strip                           63.072 x 15.12 um     33.264 x 6.48 um
+cells in the column, fill aside          14,711, 1,805 um2     13,642, 1,761 um2
+cells in the strip, fill aside           2,489, 281 um2        1,741, 238 um2
+centre units' densest 20 um band         50%                   52%
+busiest column cut (y), nets             201 um, 2,687         213 um, 658
+its use of the free M3/M5/M7 tracks      89.0%                 43.0%
+through nets at their busiest cut        807, 25.8%            420, 26.5%
+busiest strip cut (x), nets              279 um, 211           215 um, 218
+its use of M2 / M4 / M6                  17 / 39 / 32%         38 / 78 / 86%
+global route's tightest spot             118%                  97% (run 16)
+farthest link pin to its register        104.3 um (SE)         61.6 um (NE)
+farthest configuration pin               125.0 um (NE)         126.8 um (NE)
+farthest BIST pin                        229.1 um (SW)         134.9 um (NW)
+=======================================  ====================  ====================
+
+At release 1.1 the centre units lay in two dense bands, 195 to 215 um and 255
+to 275 um, with 215 to 255 um nearly empty, and the busiest cut ran through
+the lower band with the units' own short wires. The swap to scan flops had
+taken every register out of its placement group (see Placement regions), so
+only the units' gates were held. In run 17 the centre units fill their
+region at 38 to 52%, and the busiest cut uses 43% of the free tracks. The
+strip is the tight spot now, at the column's west edge, where 218 nets pass
+(the rule counts the 160 ports alone) on 6.48 um, and M6 is used at 86%
+there. The detailed router left no violation in any run of release 1.2.
+
+Bumps
+~~~~~
+
+The 20 um checkerboard centred on the die has 24 columns down to a die
+width of 476 um. We take the narrower die and 23 columns (see Power grid),
+with 132 VDD and 121 VSS bumps where release 1.1 had 132 of each. A die
+that keeps 24 columns needs a column of at least 45.360 um, which the
+trial ``bumps24`` below routed as well, at 208,934 um2. With 121 VSS bumps
+the top's VSS drop is 1.41% (Power grid), below release 1.1's 1.66%, so the
+narrower die needs no more bumps.
+
+Trials
+~~~~~~
+
+``make top-trials`` takes three outlines from the floorplan through the
+clock tree to global route, where the route stage stops, writes the timing
+of every group at both corners on the global routes, the tile clock balance
+and a parasitics file, and saves the checkpoint. Each outline meets the area
+goal, and a floor on the column width makes the two wider ones. The run
+record of release 1.2 compares them, with the first rounds that failed.
 
 Pins
 ----
 
-All 314 ports are on the south edge, on M5, one every 0.768 um (16 tracks),
-with a gap of 3.84 um between groups. ``core_clk`` sits on the centre line of
-the spine. From west to east the groups are:
+All 314 ports are on the south edge, on M5. The event streams sit around the
+clock and reset on the spine's centre line, at 0.384 um (8 M5 tracks) with
+1.92 um between groups, and so do the tiles' scan groups next to them. The
+bus and the test controls keep 0.768 um and 3.84 um gaps. From west to east:
 
-=====  ========================================================  =====
-group  ports                                                     count
-=====  ========================================================  =====
-1      ``hclk``, ``hresetn``, ``ahb_*``                          97
-2      scan chains 32 to 47 (SW), inputs then outputs            32
-3      scan chains 0 to 15 (NW)                                  32
-4      ``ev_in_*``                                               34
-5      ``core_clk``, ``core_rst_n``                              2
-6      ``ev_out_*``                                              34
-7      scan chains 16 to 31 (NE)                                 32
-8      scan chains 48 to 63 (SE)                                 32
-9      ``bist_mode``, ``test_mode``, ``scan_en``, chains 64 to   19
+=====  ========================================================  =====  ==============
+group  ports                                                     count  from column
+=====  ========================================================  =====  ==============
+1      ``hclk``, ``hresetn``, ``ahb_*``                          97     27.5-101.3 um
+2      scan chains 32 to 47 (SW), inputs then outputs            32     13.7-25.6 um
+3      scan chains 0 to 15 (NW)                                  32     0-11.8 um
+4      ``ev_in_*``                                               34     inside
+5      ``core_clk``, ``core_rst_n``                              2      inside
+6      ``ev_out_*``                                              34     inside
+7      scan chains 16 to 31 (NE)                                 32     0.3-12.2 um
+8      scan chains 48 to 63 (SE)                                 32     14.1-26.0 um
+9      ``bist_mode``, ``test_mode``, ``scan_en``, chains 64 to   19     29.8-43.7 um
        71 (spine)
-=====  ========================================================  =====
+=====  ========================================================  =====  ==============
 
 The tiles' scan ports have a token budget of 100 ps in the functional mode,
-and the north tiles' scan pins lie about 290 um up the spine. Their groups
-therefore sit next to the event streams, at the foot of the column, and the
-bus, whose budget is 1.1 ns, goes to the west end. With the tile chains at the
-ends of the row, the worst tile scan output missed by 84 ps after placement
-in run 6.
-The stage stops if a port is missing from this order or listed twice.
+and the north tiles' scan pins lie about 290 um up the spine, so their
+groups stand next to the event streams. With a narrower column and the
+release 1.1 pitch, the groups kept about the centre line would have moved
+every north tile's scan outputs 12 um further from their tile's spine edge,
+on a budget row that held by +7.7 ps. At the tighter pitch no scan, event
+or clock port lies further from the column than in release 1.1.
+``flow/top/pin_distance_limits.csv`` holds each of those 215 ports' distance
+at release 1.1, generated from its pin table by ``scripts/pin_distances.py``,
+and ``make top-check-pins`` (in the layout checks) fails on a port beyond
+its limit. ``make top-check-pins-bad`` moves one NW scan output 30 um west
+and must fail. The stage stops if a port is missing from this order or listed
+twice.
 
 Placement regions
 -----------------
 
-Each class gets a region. A region holds its own units and stays open to
-other cells, because repair and clock buffers join no group.
+Each class gets a region, which holds its own units during global placement:
 
 ============  ==========================================================
 region        place
 ============  ==========================================================
-centre        the column between the halos, over the link zone
-south         from the west end of the bus pins to the east side of the
-              column, in the south strip above the skid buffers and
-              beside them down to the edge
-skid_ev_in    right above the ``ev_in_*`` pins, 2 um beyond them on
-              either side
-skid_ev_out   right above the ``ev_out_*`` pins
+centre        the column between the halos, over the centre zone
+              (166.3 to 283.0 um in run 17)
+south         the column's foot, right above the strip's rows
+skid_ev_in    the strip's rows above the ``ev_in_*`` pins and west of
+              them, 2 um beyond the pins at least
+skid_ev_out   the strip's rows above the ``ev_out_*`` pins and east of
+              them
 ============  ==========================================================
+
+The swap to scan flops makes every flop a new instance, which loses its
+group, so the swap stage puts each back by name (2,653 flops). Before that
+fix the regions held only the units' gates. The placement stage then removes
+the regions. Legalization keeps a cell outside a group out of its region,
+and in the trials it piled repair and clock buffers along the centre
+region's edges, up to 45 um from the tile clock pins that they drive.
+
+The south units sat in the strip beside the bus pins at release 1.1. On a
+strip of 6.48 um their wires to the centre crossed the column's edge with the
+ports', 444 nets against 540 tracks, and the global route overflowed. In the
+column's foot only the ports cross that edge.
 
 The architecture plan (section First floorplan) puts the AHB-Lite slave, the
 bridge and the BIST sequencer at the south end. We moved the BIST sequencer
@@ -175,10 +276,11 @@ M9     2.0 um straps, two under    power sources
 
 The SoC's 16 um bumps stand on a 20 um checkerboard centred on the die, VDD
 where both indices are even and VSS where both are odd, so that each rail has
-a bump every 40 um in x and y. On run 11's die that is 24 columns by 22 rows,
-132 bumps of each rail. Two M9 straps of a rail run 4 um either side of each
+a bump every 40 um in x and y. On run 17's die that is 23 columns by 22 rows,
+132 VDD and 121 VSS bumps, where release 1.1's die, 29.808 um wider, had 24
+columns and 132 of each. Two M9 straps of a rail run 4 um either side of each
 bump column. The power sources are four points for each bump, 4 um above and
-below its centre on both straps, 528 for each rail. The V6 and V8 cut pitches
+below its centre on both straps, 528 for VDD and 484 for VSS. The V6 and V8 cut pitches
 keep the kit's via spacing. The platform gives M8 and M9 no resistance, so the
 flow sets the extraction rules' values for them.
 
@@ -191,8 +293,11 @@ it is generated. ``make top-check-power-sources`` fails once the committed
 copy no longer matches the grid stage, for example after the die has changed.
 
 The top's share of the static drop is 2.2%. Sign-off's drop analysis, with
-each tile at the 61.6 mW of its own run, gave 1.62% on VDD and 1.61% on VSS
-in run 11. ``make top-ir`` runs the router's own analysis on the placed
+each tile at the 60.7 mW of its own run, gave 1.62% on VDD and 1.41% on VSS
+in run 18, where run 15 (release 1.1) gave 1.51% and 1.66% with 11 VSS bumps
+more. The worst VSS node moved from the SE tile's supply pins (11.6 mV) to
+the SW tile's (9.87 mV, the SE tile's 9.82 mV), and the worst VDD node is the
+NW tile's (11.4 mV). ``make top-ir`` runs the router's own analysis on the placed
 layout for the flow alone. It takes every tile at 90 mW (49.5 mW for its
 macros at the specified rates and the rest for its logic, an estimate) and
 assumes 0.7 V, not the 0.63 V of the slow corner, so its result is an
@@ -248,38 +353,42 @@ Clocks
 ``core_clk`` enters on the spine's centre line at the south edge and runs up
 the column to the centre, where the tiles' clock pins and the event router
 are. The tree builder counts each tile clock pin with the insertion delay of
-the tile's slow timing view (339.1 ps at the view's least slew in run 11).
-It feeds the four tile pins from two short branches off the trunk and the
-spine's registers through a delayed branch. On its own it left the spine's
-registers up to 50 ps ahead of the tiles' registers in run 6, with a result
-that moved with the placement. The tree stage therefore finds every branch of
-the tree that feeds spine registers alone and puts buffers in front of it
-until the spine's mean arrival meets the tiles' within half a buffer's delay.
-In run 6 that took one buffer of about 40 ps. In run 11 the tree already
-balanced, and no buffer was added. The stage reports the balance in
-``reports/7_cts_tiles.rpt``:
+the tile's slow timing view (326.1 ps at the view's least slew), and hangs
+each pair of tile pins on one side of the column on a leaf buffer of its own.
+The tree stage moves each such leaf to the middle of its two pins, just
+inside the column. In the trials of release 1.2 the builder had left the two
+leaves 35 to 50 um along the column from their pins, one north and one south
+of the centre, and the east pair came 24 ps after the west on global routes.
 
-======================  ============  =================  ================
-sink (run 11)           top arrival   with insertion     from spine mean
-======================  ============  =================  ================
-spine registers (mean)  513.0 ps                         0
-``u_tile_nw``           160.3 ps      499.4 ps           -13.6 ps
-``u_tile_ne``           159.8 ps      499.0 ps           -14.0 ps
-``u_tile_sw``           158.8 ps      498.0 ps           -15.0 ps
-``u_tile_se``           158.4 ps      497.5 ps           -15.4 ps
-======================  ============  =================  ================
+On its own wire estimate the builder left the spine's registers up to 50 ps
+ahead of the tiles' registers in run 6, and 13.6 to 15.4 ps behind them in
+run 11, with a result that moved with the placement. The balance step finds
+every branch of the tree that feeds spine registers alone and, where the
+tiles are late, puts a buffer in front of each such branch, and where they
+are early, one in front of each tile's clock pin, round by round until the
+spine's mean arrival meets the tiles' within half a round's delay. It runs in
+the tree stage on the wire estimate and again in the route stage on the
+global routes, which moved the balance by up to 29 ps in the trials. The
+balance is reported after the tree (``reports/7_cts_tiles.rpt``) and after
+routing (``reports/8_route_tiles.rpt``):
 
-The stage balances on its own wire estimate, and the flow reports the balance
-at the tree stage only. In run 6 the spine's mean moved to 550.4 ps on
-extracted wires after routing, with the tiles' registers 16 to 17 ps ahead of
-it, and on an earlier spine netlist the same steps left the tiles 25 ps late,
-so the balance holds to about 25 ps either way. A tile clocked late against
-the spine takes that time from the paths out of its registers, whose budgets
-assume one clock for both. We therefore keep the tree balanced, even though a
-shallower spine side would help the port paths (see Runs).
+=================  ==========================  ==========================  =================
+stage (run 17)     buffers added               tiles from the spine mean   tiles apart
+=================  ==========================  ==========================  =================
+clock tree         3 spine, 1 a tile           -7.6 ps                     -
+global route       1 spine, 2 a tile           +10.8 ps                    -
+after routing      -                           +20.3 to +21.1 ps           0.8 ps
+=================  ==========================  ==========================  =================
 
-In run 11 the core tree has 166 buffers for 2,562 sinks, and its spine
-registers lie between 399 and 533 ps. The early one is the enable flop of the
+Each round moves the balance by 10 to 25 ps, so the step leaves up to half
+of that. Detailed routing then moved it by another +10 ps in all three
+trial outlines, which the step does not see. A tile clocked late against the
+spine takes that time from the paths out of its registers and gives it to
+the paths into them, whose budgets assume one clock for both. The per-tile
+budget table of the release run holds every row with this balance.
+
+In run 17 the spine's registers on the core tree lie between 420 and 538 ps
+after routing, with a mean of 521.0 ps. The early one is the enable flop of the
 router's clock gate, which is clocked from the gate's own clock net ahead of
 the tree, as the specification (section Clock gating) asks. The tree stage
 disconnects that flop's clock pin before the tree is built and hangs it on the
@@ -290,8 +399,9 @@ bus tree on its own is about 150 ps deep, less than a third of the core tree,
 and in run 6 every shift path between the bus side and the core side needed
 some 330 ps of hold repair. The tree stage therefore puts buffers between the
 ``hclk`` pin and its tree until the bus side's mean arrival matches the core
-side's. In run 11 that took 14 buffers (``BUFx4_ASAP7_75t_L``), which bring the
-mean to 504.1 ps against 512.9 ps on the core side.
+side's. In run 17 that took 15 buffers (``BUFx4_ASAP7_75t_L``), which bring the
+mean to 502.9 ps against 505.0 ps on the core side at the tree stage, and
+501.5 ps against 521.0 ps after routing.
 
 Behind the tree the constraints are read again, so that the port budgets count
 from the tree's mean arrival. From there on the BIST and shift modes are
@@ -302,8 +412,9 @@ Routing
 -------
 
 Signals are routed on M2 to M7, and M2 gives up a fifth of its tracks to the
-pin access of the spine's cells. Setup and hold are repaired on the global
-routes, with margins of 15 and 10 ps, before detailed routing.
+pin access of the spine's cells. The clock balance is corrected on the
+global routes (see Clocks), and setup and hold are repaired there, with
+margins of 15 and 10 ps, before detailed routing.
 
 The tiles' scan outputs pass straight to the block's ``scan_out`` ports. At
 speed a tile gives them 350 ps outside, and the block's own port takes 100 ps
@@ -315,7 +426,7 @@ route stage therefore sizes every buffer between a tile scan output and its
 port up to ``BUFx6f`` before detailed routing.
 
 After detailed routing the wires are extracted, and where setup is under
-10 ps or hold under 5 ps in any mode and corner, both are repaired on the
+35 ps or hold under 5 ps in any mode and corner, both are repaired on the
 extracted wires and the changed cells are routed incrementally. A second round follows where the first leaves
 a miss. The margins cover the few picoseconds by which sign-off's extraction
 can read worse than the flow's. Run 11's flow repaired hold alone at this
@@ -344,7 +455,8 @@ Floorplan and scan targets
 
 ``scripts/check_top_floorplan.py`` holds the last layout and the flow's
 settings to the targets of the requirements and of the floorplan. CI runs it
-through ``make checks-layout``, with ``make top-check-floorplan``.
+through ``make checks-layout``, with ``make top-check-floorplan``, and the
+pin distance check of section Pins beside it.
 
 ======================  ====================================================
 item                    passes when
@@ -479,6 +591,41 @@ Pictures are written to ``build/exedra_npu/reports``: the whole die after
 each stage (``8_route.png``), its cells and regions (``8_route_cells.png``)
 and the centre of the spine (``8_route_centre.png``).
 
+Release 1.2 narrowed the column from 63.072 to 33.264 um and the strip from
+15.12 to 6.48 um. Run 16 compared three outlines at global route, and run 17
+is the chosen one built by ``make flow-top`` (run record of release 1.2):
+
+=======================================  ====================  ====================
+figure                                   run 11                run 17
+=======================================  ====================  ====================
+die                                      495.072 x 447.120 um  464.400 x 438.480 um
+placed WNS by group (ideal clocks)       tile_pins +297.3,     core_clk +38.8,
+                                         ports +31.0 ps        tile_pins +195.0,
+                                                               ports +44.4,
+                                                               scan_ports +71.8 ps
+clock tree stage WNS by group            ports +10.2,          ports +2.7,
+                                         tile_pins +53.5 ps    core_clk +20.4,
+                                                               tile_pins +76.2,
+                                                               scan_ports +30.7 ps
+routed WNS by group (extracted)          ports +26.5,          ports +35.3,
+                                         core_clk +32.1,       core_clk +45.1,
+                                         scan_ports +56.5,     scan_ports +87.3,
+                                         tile_pins +93.3 ps    tile_pins +122.5 ps
+routed hold, fast corner                 +9.8 ps               +10.5 ps
+global route overflow                    4 tracks on 4 edges   none, tightest spot
+                                                               97%
+router DRC                               0                     0
+hold buffers                             950                   730
+global route wire length                 -                     183,663 um
+run time, stage by stage                 route 45.2 s          floorplan 0.9, scan
+                                                               swap 0.6, grid 1.2,
+                                                               global placement
+                                                               4.3, stitch 1.2,
+                                                               placement 10.2,
+                                                               clock tree 24.5,
+                                                               route 55.5 s
+=======================================  ====================  ====================
+
 Open points
 -----------
 
@@ -492,14 +639,26 @@ Open points
 - The tile is an odd number of M4 pitches tall. With a core height that is a
   multiple of 4.32 um rather than 2.16 um, the mirrored copies would need no
   shift.
-- The spine delay balances on the tree stage's wire estimate, and the flow
-  does not report the balance after routing, where it moved by up to 25 ps
-  in run 6.
-- Hold repair pads many paths that meet hold narrowly, 950 buffers at
-  routing in run 11.
-- Since run 11 the tile's port budgets are set per port (implementation note,
-  section Tile port budgets), and the route stage also repairs setup on
-  extracted wires. No whole run of the top has been made on either yet.
+- The clock balance is corrected on the global routes, but detailed routing
+  moved it by another +10 ps in every outline of release 1.2, and the tiles
+  end 20.3 to 21.1 ps late against the spine's mean in run 17. The budget
+  table holds with it, and the flow reports it after routing.
+- The balance step works in rounds and may take either side in each, so in
+  run 17 it left four buffers before the spine's branch and three before
+  each tile's clock pin, where one side would have done. The block's mean
+  clock arrival rose from 400.8 ps (release 1.1) to 478.0 ps at the slow
+  corner.
+- Hold repair pads many paths that would meet hold without it: 730 hold
+  buffers in run 17 against 593 in run 15 (release 1.1), of which the hold
+  breakdown (``make hold-breakdown``) finds 202 needed at the 8 ps floor.
+  Four changes at the tree and repair steps were tried and none kept a gain
+  across the outlines (run record of release 1.2). No hold buffer stands on a tile pin's
+  path.
+- The strip's track rule counts the ports beside the column (160), but 218
+  nets cross its busiest cut in run 17, where M6 is used at 86%.
+- The trial outlines stop at global route, whose parasitics leave the port
+  nets unannotated, so the budget table of each trial was taken on a
+  detailed route of it (about a minute).
 
 Closed by run 11: ``scan_in[71]`` and ``scan_out[71]`` are timed against
 ``hclk``, the tile views give a minimum period within the cycle, sign-off's

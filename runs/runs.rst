@@ -40,4 +40,8 @@ record               level  stage reached     WNS (ps)  TNS (ns)  hold   overflo
 13_release_1_0       top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
 14_release_1_1       tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
 14_release_1_1       top    sign-off          +27.9     0         +11.9  -          0    1,929 um2
+15_release_1_2       top    global route      +26.4     0         +10.3  none       -    -
+15_release_1_2       top    route (flow)      +35.3     0         +10.5  none       0    -
+15_release_1_2       tile   sign-off          +8.0      0         +13.2  -          0    15,946 um2
+15_release_1_2       top    sign-off          +42.0     0         +9.8   -          0    1,878 um2
 ===================  =====  ================  ========  ========  =====  =========  ===  ============
