@@ -10,8 +10,10 @@ note "Floorplan, clocking, power and test". Rows C1 to C6 were found while
 reading the whole sign-off runs of run 10 and closing both levels in run 11,
 and C7 to C9 while reading run 11's budget table and building runs 12 to 14.
 Rows T1 to T5 are a review of the test plan of release 1.1, and rows V1 to V6
-are the weaknesses of release 1.0 that release 1.1 answers with tests. The
-state is that of release 1.1 (run 15).
+are the weaknesses of release 1.0 that release 1.1 answers with tests. Rows A1
+to A5 are a review of the area plan of release 1.2, and rows P1 to P6 are the
+items of that plan, each with the run or test that covers it. The state is
+that of release 1.2 (run 18).
 Testbench runs are named as the testbench names them (``+test=NAME``).
 
 .. list-table::
@@ -468,4 +470,113 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
      - low
      - See T2.
      - ``make flush-case``
+     - closed
+   * - A1
+     - With a column of 38.448 um and the pin row kept about the centre
+       line, the north tiles' scan outputs end about 12 um further from
+       their tile's spine edge, some 10 ps on a budget row that holds by
+       +7.7 ps. Repair sees the tile's real delay, so only the budget table
+       would show it.
+     - high
+     - The event, clock and tile scan groups go at 0.384 um, so that no
+       scan, event or clock port lies further from the column than in
+       release 1.1. ``make top-check-pins`` holds each of those 215 ports
+       to its release 1.1 distance.
+     - ``make top-check-pins`` and its bad case; budget table of runs 17
+       and 18
+     - closed
+   * - A2
+     - Placed WNS uses ideal clocks and can't fail on tile-pin paths, and
+       the balance step delays only the spine, while the tiles were already
+       13.6 to 15.4 ps early in run 11.
+     - high
+     - Each outline is judged on propagated clocks at global route. The
+       balance step buffers the spine's branches or the tiles' clock pins,
+       whichever is early, in the tree stage and again on the global routes,
+       and the balance is reported after routing.
+     - run 16 (trials), ``reports/8_route_tiles.rpt`` and the budget table
+       of run 18
+     - closed
+   * - A3
+     - 210,000 um2 allows a column of at most 38.448 um on a 15.12 um
+       strip. Below a die width of about 476 um the bump grid loses a
+       column (VSS 132 to 121), and a strip of 8.64 um gives the floorplan
+       stage a south region of zero height.
+     - medium
+     - Every trial meets the area goal. The rule's outline takes 23 bump
+       columns (132 VDD, 121 VSS), and one trial keeps 24. The south units
+       moved to the column's foot, so no region depends on the strip
+       height, and the stage stops if the strip leaves fewer than four rows.
+     - run 16, floorplan reports, sign-off ``ir`` of run 18
+     - closed
+   * - A4
+     - Taking out a hold cell that the top's timing calls needless can fail
+       a tile budget row while the top's hold and flat timing pass.
+     - medium
+     - Every hold buffer is classed by the fast corner and by the budget
+       table. No hold buffer stands on a tile pin's path, at release 1.1 or
+       1.2, and no hold cell was taken out.
+     - ``make hold-breakdown``, ``make tile-budgets`` in runs 15 and 18
+     - closed
+   * - A5
+     - Release 1.1's CI took 1,921 s against the 30-minute aim, and the top's
+       lane is the longest.
+     - medium
+     - The tile's early check, which reads the tile alone, runs in a lane of
+       its own beside the tile's layout check, and the top's lane keeps the
+       checks that read the top. No check was dropped.
+     - CI of commit ce2bd8d, 29 of 29 steps in 1,851 s
+     - open (1,851 s, CI of ce2bd8d)
+   * - P1
+     - The outline came from one rule, centre area x 1.2 / 0.4 / link zone
+       height, which set the width of the whole column.
+     - high
+     - The floorplan stage takes the widest of the centre units' region
+       over the tile pins they talk to, the event and clock ports, and the
+       through nets at half the vertical tracks, and the strip from the
+       ports' horizontal tracks and the skid buffers' rows. ``make
+       top-demand`` measures the routed top against them.
+     - floorplan report and ``make top-demand`` of runs 15 and 17
+     - closed
+   * - P2
+     - An outline judged at placement can't show the tile pins' paths or
+       the clock balance.
+     - high
+     - Three outlines taken through the clock tree to global route, judged
+       on overflow, timing by group at both corners, the clock balance and
+       the budget table.
+     - run 16 (``make top-trials``)
+     - closed
+   * - P3
+     - The top adds about 950 hold buffers at routing (run 11).
+     - medium
+     - Broken down by mode, corner, path class, cause and budget row on
+       both releases. Four changes at the cause were tried, and none kept
+       its gain across outlines, so the count stands at 730 (593 at release
+       1.1).
+     - ``make hold-breakdown`` on runs 15 and 17
+     - open
+   * - P4
+     - Everything downstream of the die moves with it.
+     - medium
+     - Regenerated by the flow: the power sources, the grid, the pins, the
+       scan stitch, the clock tree, the SoC-side check, the pin table and
+       list, and the integration note.
+     - ``make top-check-power-sources``, ``make handoff`` of run 18
+     - closed
+   * - P5
+     - The die must drop to 210,000 um2 or less with every figure of
+       release 1.1 holding.
+     - high
+     - Die 203,630 um2. Every target of release 1.1 was run again and
+       compared (release note, section Release 1.2).
+     - run 18
+     - closed
+   * - P6
+     - The release needs both levels to pass ``--release`` from a fresh
+       clone, the tile unchanged.
+     - high
+     - Run 18, with the top's record renewed first (run 17). The tile's
+       hand-off files keep release 1.1's SHA-256.
+     - run 18, hand-off manifest
      - closed

@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of exedra-npu is commit 0c9d14d. It shrinks the top level's die
+from 494.208 x 447.120 um (220,970 um2) to 464.400 x 438.480 um (203,630 um2),
+7.8% less, by sizing the spine column and the south strip from their measured
+demand. The RTL, the tile and its layout, the port budgets and the
+constraints are those of release 1.1.
+
+Run 18 is the release run: ``make signoff SIGNOFF_RUN_ARGS=--release`` in a
+fresh clone of commit 0c9d14d with an empty build folder. The top's record
+was renewed first on the same layout (run 17), since its size, wire length
+and slack figures moved.
+
+::
+
+    SIGNOFF PASS npu_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS exedra_npu: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff: 32 of 32 steps passed
+
+What changed
+~~~~~~~~~~~~
+
+- The floorplan stage sizes the column as the widest of three needs: the
+  centre units in a region over the tile pins they talk to, the event and
+  clock ports under the column, and the through nets at half the vertical
+  tracks. The strip is the taller of the ports' horizontal tracks and the
+  skid buffers' rows, and the south units sit in the column's foot. The
+  column went from 63.072 to 33.264 um and the strip from 15.12 to 6.48 um.
+- The event, clock and tile scan ports stand at 0.384 um, so that none lies
+  further from the column than in release 1.1. ``make top-check-pins``
+  holds each to its release 1.1 distance.
+- The scan swap puts the new scan flops back into their placement groups,
+  which they had lost, and the placement stage removes the regions after
+  global placement, because legalization kept clock and repair buffers out
+  of them.
+- The tile clock leaves stand beside their pins, and the balance of the
+  spine against the tiles is corrected in both directions, in the tree stage
+  and again on the global routes, and reported after routing.
+- The bump grid has 23 columns: 132 VDD and 121 VSS bumps (132 of each
+  before), and the power sources, the grid and the pins follow the die.
+- ``make top-trials``, ``make top-demand`` and ``make hold-breakdown`` report
+  the outline trials, the demand and every hold buffer. The top's sign-off
+  configuration sets a goal of 210,000 um2 on the die.
+- CI runs the tile's early check in a lane of its own.
+
+What it shows
+~~~~~~~~~~~~~
+
+Every figure of release 1.1 holds in run 18 (run record of release 1.2
+compares each):
+
+- Both whole runs passed with the release bars, the faults and the record
+  included. The top's record was renewed on this layout in run 17.
+- The top meets setup by +42.0 ps and hold by +9.8 ps in every mode and
+  corner (release 1.1: +27.9 and +11.9 ps), and flat timing across both
+  levels by +2.4 and +10.7 ps (+2.3 and +13.9 ps). The worst path is still
+  ``ev_out_ready`` into the egress buffer's head registers.
+- All 120 rows of the per-tile budget table hold. The least setup margin is
+  +27.8 ps on the NE scan outputs at speed, where release 1.1 had +7.7 ps on
+  the NW ones, and the least hold margin +24.8 ps (+26.6 ps).
+- The static drop of both levels sums to 1.98% on VDD and 1.77% on VSS
+  (1.87% and 2.02%), the top's share 1.62% and 1.41%, with 121 VSS bumps.
+- The whole block idles at 5.02% of full-load standard-cell power at SS
+  (4.92%), the block draws 249.3 mW (248.9 mW), and the cycles per delta
+  (9.00), link latency (5), BIST cycles (2,567), mutants and coverage are
+  unchanged. BIST faults, scan capture and the four-state reset checks pass
+  on the new top netlist, and the channels between tiles stay at 4.3 um.
+- The top's cell area fell to 1,877.6 um2 (1,929.3 um2) and its wire length
+  to 160,391 um (231,455 um), with 730 hold buffers (593).
+- The tile's hand-off files have release 1.1's SHA-256: its abstract, its
+  three timing views and the BIST map. The top's files are new.
+- CI passed 29 of 29 steps on a clean clone of commit ce2bd8d with an empty
+  HOME, all lanes in 1,851 s (release 1.1: 1,921 s), and 28 of 28 in 1,881 s
+  on commit 3f38b74 before the tile's layout checks were split. That is still
+  over the 30-minute aim: the tile's flow (1,023 s) and its routing and slack
+  checks (753 s) now set the time, and the split saved less than the macro
+  check's share, since that check took 106 s alone.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Every item of release 1.1's and release 1.0's lists below stays open but
+the scan-output margin, which the pin row closes (+27.8 ps where it was
++7.7 ps). New with release 1.2:
+
+- The top has 730 hold buffers, 593 at release 1.1. The hold breakdown finds
+  202 of them needed at the 8 ps floor and none on a tile pin's path. Four
+  changes at the tree and repair steps were tried and none kept a gain
+  across outlines (run record of release 1.2).
+- The clock balance is corrected on global routes, and detailed routing
+  moved it by a further +10 ps, so the tiles end 20 to 21 ps late against
+  the spine's mean. Every budget row holds with it.
+- The balance step added delay in rounds on both sides of the tree, four
+  buffers before the spine's branch and three before each tile's clock pin,
+  where one side alone would have balanced it. The block's mean clock
+  arrival rose from 400.8 to 478.0 ps at the slow corner, which the SoC's
+  port registers must follow (integration note, section Port budgets), and
+  the top's clock power with it.
+- The strip's track rule counts the 160 ports beside the column, where 218
+  nets cross the strip's busiest cut, with M6 at 86% there.
+- The trials' budget tables were taken on a detailed route of each outline,
+  since the global route's parasitics leave port nets unannotated.
+- CI takes 1,851 s against its 30-minute aim (1,800 s).
+- The north half of the column holds no cells above the centre region, as
+  at release 1.1. The column's height is the tiles'.
+
 Release 1.1
 -----------
 

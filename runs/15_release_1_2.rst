@@ -251,4 +251,5 @@ Not run or not checked
   the same script wrote on the same files.
 - Every target was rerun but the tile's own layout checks beyond sign-off's,
   since the tile's layout is release 1.1's.
-- The CI of the release commit is given in the release note.
+- CI ran on the commits after the release, which change the CI lanes, the
+  hand-off files and documents, and its figures are in the release note.
