@@ -134,4 +134,4 @@ timing, the budget table and the hold breakdown run in open tools, each for
 a recorded failure of the team's tools (tools/README.rst); the top has 730
 hold buffers against 593 in release 1.1, and four changes at their cause
 kept no gain; the tiles' clocks end 20 to 21 ps late against the spine's
-mean after routing, within every budget row.
+mean after routing, within every budget row; CI passes but takes 1,851 s against its 30-minute aim.
