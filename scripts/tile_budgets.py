@@ -40,9 +40,9 @@ START_GAP_S = 120
 SESSION_TIMEOUT_S = 3600
 
 COLUMNS = ["instance", "group", "mode", "direction", "ports", "timed", "budget_ns",
-           "setup_top_ns", "setup_margin_ns", "setup_worst_port", "hold_budget_ns",
-           "hold_slow_top_ns", "hold_slow_margin_ns", "hold_slow_worst_port",
-           "hold_fast_top_ns", "hold_fast_margin_ns", "hold_fast_worst_port",
+           "setup_top_ns", "setup_margin_ns", "setup_worst_port",
+           "hold_slow_budget_ns", "hold_slow_top_ns", "hold_slow_margin_ns", "hold_slow_worst_port",
+           "hold_fast_budget_ns", "hold_fast_top_ns", "hold_fast_margin_ns", "hold_fast_worst_port",
            "setup_reference_ns", "hold_slow_reference_ns", "hold_fast_reference_ns", "note"]
 
 # MEASUREMENT
@@ -63,12 +63,14 @@ COLUMNS = ["instance", "group", "mode", "direction", "ports", "timed", "budget_n
 #   output   top = (RT_tile(D) - R_tile + output delay) - (RT_flat(D) - R_flat)
 #
 # with the -max delays for setup at the slow corner, and the -min ones for hold
-# at the slow and the fast corner alike. That is the outside delay in the tile's
+# at the slow and the fast corner, each corner's own. That is the outside delay in the tile's
 # own terms, from the launch at the top to the tile pin or from the tile pin to
 # the capture at the top: the pin-to-cell share that the tile's sign-off counted
 # (the BUFx4 or 4 fF and the wire) is taken off, and a heavier load at the top
 # counts outside. Setup margin is the budget less the top side, hold margin at
-# each corner the top side less the -min delay.
+# each corner the top side less that corner's -min delay. The tile SDC picks
+# its hold budgets by SIGNOFF_ROLE, as in sign-off's sessions, so each session
+# sets it to its corner.
 
 
 class BudgetError(Exception):
@@ -119,7 +121,7 @@ def run_session(level, mode, corner, reference, args):
                        BUDGET_TOP_SPEF=args.top_spef, BUDGET_TILE_NETLIST=args.tile_netlist,
                        BUDGET_TILE_SPEF=args.tile_spef, PLATFORM_DIR=args.platform_dir,
                        VIEWS_DIR=args.views_dir, BUDGET_CONSTRAINTS=args.constraints,
-                       BUDGET_REFERENCE=reference)
+                       BUDGET_REFERENCE=reference, SIGNOFF_ROLE=corner)
     command = shlex.split(args.timer) + ["scripts/tile_budgets.tcl"]
 
     # Sessions start one at a time, so that each sees the memory that the
@@ -353,16 +355,17 @@ def group_row(row, ports, instance, mode, direction, results, args, details):
                            f"{check}_pin": hold["pin"], f"{check}_path": f"{hold['start']} -> {hold['end']}"})
         details.append(detail)
 
-    # One hold budget column serves both corners, so the row's ports must share it.
-    hold_budgets = {measured[port][check]["budget"] for port in timed for check in ("hold_slow", "hold_fast")}
-    if len(hold_budgets) != 1:
-        raise BudgetError(f"{instance} {mode}: the ports of {row['group']} {direction} have -min delays "
-                          f"{' '.join(ns(value) for value in sorted(hold_budgets))}")
+    # One hold budget column a corner, so the row's ports must share it.
+    for check in ("hold_slow", "hold_fast"):
+        hold_budgets = {measured[port][check]["budget"] for port in timed}
+        if len(hold_budgets) != 1:
+            raise BudgetError(f"{instance} {mode}: the ports of {row['group']} {direction} have {check.split('_')[1]} "
+                              f"-min delays {' '.join(ns(value) for value in sorted(hold_budgets))}")
+        row[f"{check}_budget_ns"] = ns(hold_budgets.pop())
     setup_port = min(timed, key=lambda port: measured[port]["setup"]["margin"])
     setup = measured[setup_port]["setup"]
     row.update(budget_ns=ns(setup["budget"]), setup_top_ns=ns(setup["top"]), setup_margin_ns=ns(setup["margin"]),
-               setup_worst_port=setup_port, setup_reference_ns=ns(setup["reference"]),
-               hold_budget_ns=ns(hold_budgets.pop()))
+               setup_worst_port=setup_port, setup_reference_ns=ns(setup["reference"]))
     for check in ("hold_slow", "hold_fast"):
         hold_port = min(timed, key=lambda port: measured[port][check]["margin"])
         hold = measured[hold_port][check]
