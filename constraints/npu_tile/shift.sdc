@@ -15,8 +15,8 @@ source [file join [file dirname [info script]] environment.sdc]
 # shift. The test and mode pins pass straight from the block's ports to the
 # tiles, so the top's own 4 ns comes before its feedthrough (up to 552.7 ps
 # over 4 ns on bist_mode, run 11's per-tile budget table): they get 5 ns, the
-# top's 4 ns and 1 ns for the feedthrough across the die. The -min output
-# delays are those of the mission constraints, for the same paths.
+# top's 4 ns and 1 ns for the feedthrough across the die. The outputs keep the
+# hold budgets of the mission constraints, for the same paths.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [get_ports {rst_n lin_valid lin_data[*] lout_credit cfg_req cfg_we cfg_addr[*] cfg_wdata[*] bist_mode bist_start scan_en scan_in[*]}]
@@ -25,7 +25,4 @@ set_input_delay {*}$outside -max 5000 [get_ports {bist_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [get_ports {lout_valid lout_data[*] lin_credit cfg_ack cfg_err cfg_rdata[*] tile_idle bist_done bist_fail}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -70 [get_ports {lout_valid lout_data[*] lin_credit}]
-set_output_delay {*}$outside -min -60 [get_ports {cfg_ack cfg_err cfg_rdata[*] tile_idle}]
-set_output_delay {*}$outside -min -50 [get_ports {bist_done bist_fail}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+source [file join [file dirname [info script]] output_hold.sdc]
