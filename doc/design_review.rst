@@ -14,7 +14,7 @@ are the weaknesses of release 1.0 that release 1.1 answers with tests. Rows A1
 to A5 are a review of the area plan of release 1.2, and rows P1 to P6 are the
 items of that plan, each with the run or test that covers it. Rows D1 and D2
 were found after release 1.2 in the conditions under which two figures were
-judged. The state is that of release 1.2 (run 18), and of run 23 for rows D1
+judged. The state is that of release 1.2 (run 18), and of run 25 for rows D1
 and D2.
 Testbench runs are named as the testbench names them (``+test=NAME``).
 
@@ -592,19 +592,20 @@ Testbench runs are named as the testbench names them (``+test=NAME``).
        the top. Row-end straps in the tile, and at the top four M9 straps a
        bump column, M7 over the tiles at 1.35 um and more V6 cuts, bring them
        to 0.56% and 0.49% in the tile and 1.38% and 1.24% at the top,
-       sums 1.94% and 1.73% (run 23).
-     - runs 19 to 23, sign-off ``ir`` at both levels
+       sums 1.94% and 1.73% (runs 23 to 25).
+     - runs 19 to 25, sign-off ``ir`` at both levels
      - closed
    * - D2
      - Hold across both levels was timed at the fast corner alone, in flat
        timing and in the budget table, though hold must hold at SS too.
      - medium
-     - Both time hold at the slow corner as well. Run 23 reads flat hold of +34.9 ps at the slow
-       corner and +11.7 ps at the fast one, but 15 of the budget table's 120
-       rows miss hold at the slow corner by 0.3 to 10.3 ps: the config
-       outputs of every tile and the SW tile's BIST outputs, whose hold
-       budgets were sized at the fast corner.
-       ``make flat-timing-bad`` and ``make tile-budgets-bad`` show the new
-       checks failing.
-     - ``make flat-timing``, ``make tile-budgets``
-     - open
+     - Both time hold at the slow corner as well. Run 23 read flat hold of
+       +34.9 ps at the slow corner and +11.7 ps at the fast one, but 15 of
+       the budget table's 120 rows missed hold at the slow corner by up to
+       10.3 ps, because the tile's output hold budgets had been sized at the
+       fast corner. The tile's constraints now set them at each corner (90,
+       100 and 90 ps at SS), and in run 25 all 120 rows hold, the least by
+       +25.1 ps at SS. ``make flat-timing-bad`` and ``make tile-budgets-bad``
+       show the checks failing.
+     - ``make flat-timing``, ``make tile-budgets``, runs 23 to 25
+     - closed

@@ -227,10 +227,17 @@ tile's reference register, so the top needed tile outputs to hold 43.2 ps
 the test and mode pins pass from the block's ports through buffer trees to
 the tiles, up to 552.7 ps on top of the block's own 4 ns.
 
+The gap between the tile's reference register and the spine's capture
+registers grows with the clock trees' delay, so the hold that the top needs
+is larger at the slow corner. Run 23's budget table showed 64.9 ps (link),
+70.3 ps (configuration) and 57.8 ps (BIST) at SS, against 27.9, 34.0 and
+27.0 ps at FF.
+
 The tile's constraints therefore give the top that share: where the top side
 took more than the specification's budget, the tile's budget is the run-11
-figure plus at least 25 ps, rounded up to 10 ps. Every other port keeps the
-specification's figure.
+figure plus at least 25 ps, rounded up to 10 ps. The hold budgets follow the
+same rule at each corner, from run 11 at FF and run 23 at SS. Every other port
+keeps the specification's figure.
 
 ==================================================  ======================  ===========
 ports                                               top side, run 11        tile budget
@@ -242,9 +249,12 @@ configuration inputs, setup                         303.8 ps                330 
 ``scan_out``, setup at speed                        323.4 ps                350 ps
 ``rst_n``, ``lin_valid``, ``lout_credit``, setup    at most 225.8 ps        300 ps
 other outputs, setup                                at most 245.6 ps        300 ps
-link outputs, hold after the clock                  43.2 ps                 70 ps
-configuration outputs, hold after the clock         27.9 ps                 60 ps
-``bist_done``, ``bist_fail``, hold after the clock  24.1 ps                 50 ps
+link outputs, hold after the clock, FF              43.2 ps                 70 ps
+configuration outputs, hold after the clock, FF     27.9 ps                 60 ps
+BIST outputs, hold after the clock, FF              24.1 ps                 50 ps
+link outputs, hold after the clock, SS              64.9 ps (run 23)        90 ps
+configuration outputs, hold after the clock, SS     70.3 ps (run 23)        100 ps
+BIST outputs, hold after the clock, SS              57.8 ps (run 23)        90 ps
 ``scan_out``, hold after the clock                  none (+63.6 ps over 0)  0
 test and mode pins in shift                         up to 4,552.7 ps        5 ns
 other ports in shift                                at most 311.0 ps        4 ns
@@ -252,16 +262,22 @@ other ports in shift                                at most 311.0 ps        4 ns
 
 Link outputs are ``lout_valid``, ``lout_data`` and ``lin_credit``;
 configuration inputs ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``,
-and outputs ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` and ``tile_idle``; the test
+and outputs ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` and ``tile_idle``; BIST
+outputs ``bist_done`` and ``bist_fail``; the test
 and mode pins in shift ``bist_mode``, ``scan_en``, ``scan_in`` and
 ``scan_out``.
 
-The hold budgets are ``set_output_delay -min`` values of -70, -60 and -50 ps,
-which make the tile's hold repair keep each output stable that long after the
-clock. The tile had the room: alone, with the 300 ps budgets of run 11, its
-tightest paths were 14.3 ps on ``lin_valid`` (kept at 300 ps), 59.5 ps on
-``cfg_wdata`` at setup, and 49.9 ps (``scan_out``) to 57.7 ps (``lout_data``)
-of hold slack on outputs.
+The hold budgets are ``set_output_delay -min`` values of -70, -60 and -50 ps
+at FF, which make the tile's hold repair keep each output stable that long
+after the clock, and -90, -100 and -90 ps at SS, the same in every mode.
+Sign-off times one corner a session, and the constraints take the slow budgets
+where ``SIGNOFF_ROLE`` is ``slow``. The flow repairs both corners under one
+set of constraints, which take the fast budgets. At SS the tile's output
+drivers switch at least 162 ps after the reference (run 23), so the slow
+budgets hold without repair. The tile had the room: alone, with the 300 ps
+budgets of run 11, its tightest paths were 14.3 ps on ``lin_valid`` (kept at
+300 ps), 59.5 ps on ``cfg_wdata`` at setup, and 49.9 ps (``scan_out``) to
+57.7 ps (``lout_data``) of hold slack on outputs.
 
 The tile captures ``rst_n`` in a leaf register on the ungated branch and fans it
 out from there. A synchronous reset to some 14,000 flops needs more than the

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``exedra_npu`` is handed to chip integration as one hard block in ASAP7. In
-run 18's layout it is |die outline|. Four hardened copies of ``npu_tile``
+run 25's layout it is |die outline|. Four hardened copies of ``npu_tile``
 (|tile outline| each, instances ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``
 and ``u_tile_se``) sit around the spine, which is flat in the top. Every
 signal pin is on the south edge on M5, facing the fabric. The block routes
@@ -10,12 +10,13 @@ signals up to M7 and uses M8 and M9 for its power grid alone. Its abstract
 blocks M1 to M9 over the whole outline, so no SoC wire may cross it. Ports
 and registers are given in the note "Interface of exedra-npu".
 
-This note describes release 1.2 (commit 0c9d14d). Run 18, the release run,
-built both levels from an empty build folder in a fresh clone of that commit,
-and the whole sign-off run of each level ended SIGNOFF PASS with the release
-bars. The package described here was built from those layouts. The tile's
-layout is release 1.1's, and the top's die is 7.8% smaller. Every figure
-below is run 18's.
+This note describes the block at commit a552ac4. Run 25 built both levels
+from an empty build folder in a fresh clone of that commit, and the whole
+sign-off run of each level ended SIGNOFF PASS with the release bars. The
+package described here was built from those layouts. Against release 1.2
+(commit 0c9d14d) the RTL, the outline and the pins are unchanged, both power
+grids are denser, and the tile's output hold budgets are set at each corner.
+Every figure below is run 25's.
 
 Outline and pins
 ----------------
@@ -25,7 +26,7 @@ tile widths plus the spine column, and its height is the south strip for the
 pins, two tile heights and the 4.344 um channel between the north and south
 tiles. The column and the strip are sized from the spine's demand, the
 column on a 0.432 um grid and the strip on a 2.16 um grid, as the note "Top
-floorplan" (section Outline) gives. Run 18's die is 464.400 x 438.480 um
+floorplan" (section Outline) gives. Run 25's die is 464.400 x 438.480 um
 (203,630 um2), under the goal of 210,000 um2 of release 1.2 and the area set
 at RTL freeze (at most 221,357 um2). Release 1.1's die was 494.208 x
 447.120 um, so the block is 29.808 um narrower and 8.640 um lower, and the
@@ -51,7 +52,7 @@ Power
 The SoC feeds the grid from 16 um bumps on M9. They stand on a 20 um grid,
 in a checkerboard centred on the die, with VDD where both the column and the
 row index are even and VSS where both are odd. Each rail therefore has a bump
-every 40 um in x and y. On run 18's die that gives 23 columns from x =
+every 40 um in x and y. On run 25's die that gives 23 columns from x =
 12.20 um and 22 rows from y = 9.24 um, 132 VDD and 121 VSS bumps. Release
 1.1's die had 24 columns and 132 bumps of each rail. The east-most VSS column
 now stands at x = 432.20 um, 32.2 um from the east edge over the SE tile.
@@ -90,7 +91,7 @@ tile power                                 109.4 mW
 block power                                445.5 mW, 437.6 mW of it in the four tiles
 =================================  ======  ==========================================
 
-These figures are from run 23, in the workload's sustained traffic. The worst
+These figures are from run 25, in the workload's sustained traffic. The worst
 drops of the top lie at ``u_tile_sw``'s supply pins, on the tile's centre
 line, where the analysis draws each pin's current, and the tile's at a clock
 buffer and a register away from the macros. The block draws about
@@ -204,15 +205,16 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's port registers.
 The package lists that arrival for each corner and clock
-(``exedra_npu_clock_arrival.csv``). In run 18's package it is 478.0 ps for
-``core_clk`` and 466.7 ps for ``hclk`` at the slow corner, and 289.3 and
-278.8 ps at the fast corner (400.8, 423.5, 241.3 and 251.5 ps at release
-1.1). The timing model does not carry it, so the SoC must clock its
-registers on these ports that much after the block's clock pins, as for any
-block with its own clock tree. The core tree is 77 ps deeper than at release
-1.1, because the balance step added delay buffers on both sides of the tree
-(note "Top floorplan", section Clocks). Sign-off's clock check gave a port
-skew of 94.6 ps at the slow corner (137.8 ps at release 1.1).
+(``exedra_npu_clock_arrival.csv``). In run 25's package it is 432.9 ps for
+``core_clk`` and 439.0 ps for ``hclk`` at the slow corner, and 263.4 and
+262.4 ps at the fast corner (478.0, 466.7, 289.3 and 278.8 ps at release 1.2,
+and 400.8, 423.5, 241.3 and 251.5 ps at release 1.1). The timing model does
+not carry it, so the SoC must clock its registers on these ports that much
+after the block's clock pins, as for any block with its own clock tree. The
+balance step adds delay buffers on both sides of the tree (note "Top
+floorplan", section Clocks). Sign-off's clock check gave a skew of 12.6 ps
+at the slow corner across the 84 port registers on ``core_clk``, against at
+most 33.9 ps.
 
 ========================================  ============  ===========  ============  ==========
 ports                                     modes         input delay  output delay  clock
@@ -245,20 +247,21 @@ reads the block's slow timing model into a wrapper of its own, in a fresh
 timing session for each mode, with the SoC's port registers clocked at the
 block's mean clock arrival. It refuses a package that differs from its
 manifest. ``make handoff-check-bad`` asks the event streams for a whole core
-period outside, and must fail. On run 18's package (layouts of commit
-0c9d14d) the check gave, in ps at the worst port of each group:
+period outside, and must fail. On run 25's package (layouts of commit
+ac10e0e, rebuilt bit for bit at commit a552ac4) the check gave, in ps at the
+worst port of each group:
 
 =====  ====================  =====  ======  ============  ==========
 mode   group                 ports  budget  setup slack   hold slack
 =====  ====================  =====  ======  ============  ==========
-func   event inputs          34     300     70.5          100.1
-func   event outputs         34     300     132.4         102.7
-func   bus inputs            61     1,100   874.0         71.4
-func   bus outputs           34     1,100   1,057.5       164.9
-shift  core inputs           108    4,000   3,744.2       82.8
-shift  core outputs          105    4,000   5,293.3       102.7
-shift  bus inputs            62     4,000   5,224.0       71.4
-shift  bus outputs           35     4,000   5,407.5       164.9
+func   event inputs          34     300     70.4          76.6
+func   event outputs         34     300     156.6         104.4
+func   bus inputs            61     1,100   823.1         72.2
+func   bus outputs           34     1,100   1,048.6       169.8
+shift  core inputs           108    4,000   3,683.3       76.6
+shift  core outputs          105    4,000   5,293.5       104.4
+shift  bus inputs            62     4,000   5,173.1       72.2
+shift  bus outputs           35     4,000   5,398.6       169.8
 =====  ====================  =====  ======  ============  ==========
 
 BIST gives the same figures as func. The worst setup port is ``ev_out_ready``
@@ -275,9 +278,10 @@ mission constraints without their driving cells. Otherwise the driver of the
 clock port would be counted into every arc. The mission constraints hold no
 test pin, so one model serves every mode. Inside the block each tile is timed
 by its own views, and the flat timing check of the project covers the paths
-across both levels. In run 18 sign-off met setup with +8.0 ps and hold with
-+13.2 ps in the tile and +42.0 ps and +9.8 ps in the top, and flat timing
-met with +2.4 ps and +10.7 ps, each the worst of every mode and corner.
+across both levels. In run 25 sign-off met setup with +7.0 ps and hold with
++13.9 ps in the tile and +38.4 ps and +9.5 ps in the top, and flat timing
+met setup with +0.9 ps and hold with +34.9 ps at the slow corner and
++11.7 ps at the fast one, each the worst of every mode.
 
 Each tile has at least 300 ps outside it on every port in func and BIST and
 4 ns in shift, counted from its own mean clock arrival, and more where the
@@ -285,7 +289,8 @@ top's side takes more: 340 ps on ``lin_data``, 330 ps on the configuration
 inputs, 360 ps on ``bist_start``, 380 ps on ``scan_in`` and 350 ps on
 ``scan_out`` at speed, and 5 ns on the test and mode pins in shift. Tile
 outputs hold for 70 ps (link), 60 ps (configuration) and 50 ps (BIST) after
-the clock. The implementation note's "Tile port budgets" gives the reasons.
+the clock at the fast corner, and for 90, 100 and 90 ps at the slow corner.
+The implementation note's "Tile port budgets" gives the reasons.
 Tile inputs are taken as driven by a ``BUFx4`` and outputs as loaded with
 4 fF.
 
@@ -298,18 +303,19 @@ layouts on their extracted parasitics, counted in the tile's own terms. Setup
 is timed at the slow corner (``setup_top_ns``, ``setup_margin_ns``), and hold
 at both the slow corner (``hold_slow_top_ns``, ``hold_slow_margin_ns``) and
 the fast one (``hold_fast_top_ns``, ``hold_fast_margin_ns``), each against the
-row's -min delay in ``hold_budget_ns``. A negative margin in any of the three
+row's -min delay at that corner (``hold_slow_budget_ns``,
+``hold_fast_budget_ns``). A negative margin in any of the three
 is a group whose top side breaks the tile's budget. The clock rows give each
 copy's clock root against the mean of the four, late at the slow corner and
 early at both corners.
 
 Run 11, on the former 300 ps budgets, had 72 of its 120 timed rows over,
 while flat timing of the same paths met. The budgets were then rederived with
-the top's share (section Timing model). In run 18 all 120 timed rows keep to
-the tile's budget. The least margins are +27.8 ps on the NE tile's scan
-outputs at speed (+7.7 ps on the NW tile's at release 1.1), +72.5 ps on the
-configuration rows and +24.8 ps at hold, on the SE tile's BIST outputs
-(``handoff/tile_budgets.csv`` gives every row).
+the top's share (section Timing model), and the output hold budgets later at
+each corner. In run 25 all 120 timed rows keep to the tile's budget. The
+least margins are +17.2 ps on the NE tile's scan outputs at speed, and at
+hold +25.1 ps at the slow corner (SE link outputs) and +23.0 ps at the fast
+one (SW BIST outputs). ``handoff/tile_budgets.csv`` gives every row.
 
 BIST map
 --------
@@ -324,7 +330,7 @@ Memory BIST runs March C- on all 116 macros at once. The sequence is:
 5. Drive ``bist_mode`` low, reload the weights and clear every tile.
 
 A pass takes 2,567 core cycles against the 4,000 of the specification (bench
-run ``bist``, run 18), and BIST_STATUS gives the count in bits 31 to 16. While
+run ``bist``, run 25), and BIST_STATUS gives the count in bits 31 to 16. While
 ``bist_mode`` is high ``ev_in_ready`` stays low, and CTRL and every "stopped"
 word of a tile get ERROR.
 
@@ -469,8 +475,8 @@ The lists are committed in ``handoff/`` with ``soc_check.txt`` and
 make target                      writes
 ===============================  ===============================================================
 ``make signoff``                 both levels from the sources to GDS, both whole sign-off runs
-                                 and the project's own checks (about two hours)
-``make handoff HANDOFF_RUN=18``  the package in ``build/handoff`` and ``handoff/manifest.csv``
+                                 and the project's own checks (about three hours)
+``make handoff HANDOFF_RUN=24``  the package in ``build/handoff`` and ``handoff/manifest.csv``
 ``make handoff-check``           ``handoff/soc_check.txt``, the port check above
 ``make tile-budgets``            ``handoff/tile_budgets.csv``
 ``make bist-map``                ``handoff/bist_map.csv``

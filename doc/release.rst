@@ -7,10 +7,12 @@ After release 1.2
 The static drop is now judged at the power of the workload's sustained
 traffic, as the limits of both levels set, and our own flat timing and
 per-tile budget table time hold at the slow corner as well as the fast one.
-The RTL, the outlines, the port budgets and the constraints are those of
-release 1.2. In the traffic window release 1.2's layouts read 1.07% and
-1.15% in the tile and 2.93% and 2.55% at the top, over both levels' shares,
-so both grids changed:
+The RTL and the outlines are those of release 1.2. In the traffic window
+release 1.2's layouts read 1.07% and 1.15% in the tile and 2.93% and 2.55% at
+the top, over both levels' shares, so both grids changed. At the slow corner
+the top side of 15 budget rows took more than the tile's output hold budgets,
+which had been sized at the fast corner, so those budgets are now set at
+each corner.
 
 - The tile's grid stage adds an M5 strap of a rail just inside each row end
   beside a macro where no strap of that rail crosses the rails within 1 um,
@@ -18,17 +20,22 @@ so both grids changed:
 - The top carries four M9 straps under each bump column with 16 source points
   a bump, M7 straps over the tiles at 1.35 um, and two rows of seven V6 cuts
   at each crossing with a tile's supply pin.
+- Tile outputs hold for 90 ps (link), 100 ps (configuration) and 90 ps (BIST)
+  after the clock at SS, and for 70, 60 and 50 ps at FF as before, in every
+  mode. The tile meets the slow budgets without repair, so its layout did
+  not change.
 
-Run 23 is ``make signoff SIGNOFF_RUN_ARGS=--record`` in a fresh clone of
-commit ac10e0e with an empty build folder. It renewed both levels' records,
-since the power, the tile's layout and the top's grid moved. No run with the
-release bars has been made on this commit.
+Run 25 is ``make signoff SIGNOFF_RUN_ARGS=--release`` in a fresh clone of
+commit a552ac4 with an empty build folder. Its layouts are those of run 23
+(commit ac10e0e) bit for bit, and both levels were judged against the
+records that run 23 renewed, since the power, the tile's layout and the
+top's grid had moved.
 
 ::
 
-    SIGNOFF PASS npu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS exedra_npu: 30 passed; not applicable: frozen, antenna, rebuilt, record
-    signoff: 32 of 33 steps passed
+    SIGNOFF PASS npu_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS exedra_npu: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff: 33 of 33 steps passed
 
 What it shows
 ~~~~~~~~~~~~~
@@ -40,17 +47,30 @@ What it shows
   +9.5 ps, in every mode and corner. Flat timing across both levels meets
   setup by +0.9 ps and hold by +34.9 ps at the slow corner and +11.7 ps at
   the fast one.
-- 105 of the budget table's 120 timed rows hold. The other 15 miss hold at
-  the slow corner by 0.3 to 10.3 ps: the config outputs of every tile and
-  the SW tile's BIST outputs, in every mode. Their hold budgets (60 and
-  50 ps) were sized from fast-corner figures, where the same rows keep
-  +26.0 and +23.0 ps. The paths themselves meet hold in flat timing. This
-  is the failed step of run 23, and it stays open.
+- All 120 timed rows of the budget table hold, at setup and at hold at both
+  corners. The least margins are +17.2 ps at setup (NE scan outputs),
+  +25.1 ps at hold at SS (SE link outputs) and +23.0 ps at FF
+  (SW BIST outputs).
 - The whole block idles at 5.00% of full-load standard-cell power at SS
   (3.30% at TT), and every other script of the project passed, among them
   the SoC-side check of the new hand-off (event inputs +70.4 ps).
 - The M7 straps over the tiles leave no top-level track there, and no top
   signal needs one. The top's global route read 99% at its tightest spot.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Every item of release 1.2's list below stays open, with these figures from
+run 25:
+
+- The top has 509 hold buffers (730 at release 1.2). The hold breakdown was
+  not run on this layout.
+- The tiles' clocks end 15.7 to 16.6 ps late against the spine's mean after
+  routing (20 to 21 ps at release 1.2), and the block's mean clock arrival
+  is 432.9 ps at the slow corner (478.0 ps). Every budget row holds with it.
+- Flat setup across both levels is +0.9 ps, inside the SE tile (+2.4 ps at
+  release 1.2).
+- CI passed in 1,916 s on commit 969099a, over its 30-minute aim by 116 s.
 
 Release 1.2
 -----------

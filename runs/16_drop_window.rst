@@ -1,4 +1,4 @@
-Static drop in sustained traffic and hold at both corners, runs 19 to 23
+Static drop in sustained traffic and hold at both corners, runs 19 to 25
 ========================================================================
 
 Release 1.2 judged the static drop at the power of the whole workload run.
@@ -158,16 +158,95 @@ the fast corner). The grid changes did not cause these misses.
 ``make flat-timing-bad`` (a 500 ps hold uncertainty, slow corner alone) and
 ``make tile-budgets-bad`` (a 1 ns minimum delay) show the new checks failing.
 
+Run 24: hold budgets at each corner
+-----------------------------------
+
+Run 23's budget table missed hold at the slow corner on 15 rows, the config
+outputs of every tile by 0.3 to 10.3 ps and the SW tile's BIST outputs by up
+to 7.8 ps. Their hold budgets (60 and 50 ps) had been sized from the top side
+at the fast corner (run 11). At SS the clock trees of both levels are slower
+and the gap between the tile's reference register and the spine's capture
+registers grows with them::
+
+    group                  top side FF   top side SS   budget   margin SS
+    link outputs             27.9 ps       64.9 ps      70 ps    +5.1 ps
+    configuration outputs    34.0 ps       70.3 ps      60 ps   -10.3 ps
+    BIST outputs             27.0 ps       57.8 ps      50 ps    -7.8 ps
+
+The tile's mission constraints now give the output hold budgets at each
+corner by the rule of the other budgets, the top side plus at least 25 ps,
+rounded up to 10 ps: 90, 100 and 90 ps at SS, and 70, 60 and 50 ps at FF as
+before (commit 1919bbc). Sign-off times one corner a session and takes the
+slow budgets where ``SIGNOFF_ROLE`` is ``slow``, and the budget table sets
+the role in each of its sessions. The flow repairs both corners under one
+set of constraints, which keep the fast budgets. At SS the tile's output
+drivers switch at least 162 ps after the reference, so the slow budgets need
+no repair. A partial tile run (``--only timing``) on run 23's layout with
+the new constraints passed, with an output hold of +116.2 ps at SS
+(``scan_out[7]``) and +38.7 ps at FF.
+
+``make signoff SIGNOFF_RUN_ARGS=--release TILE_BUDGETS_RUN="run 24"`` in a
+fresh clone of commit 1919bbc with an empty build folder rebuilt run 23's
+layouts bit for bit (tile DEF c57ee329, top DEF d5521d03) and took
+2 h 27 min::
+
+    SIGNOFF PASS npu_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS exedra_npu: 31 passed; not applicable: frozen, antenna, rebuilt
+    FAILED tile-budgets 4215 s
+    signoff: 32 of 33 steps passed
+
+Both levels passed with the release bars against run 23's records. In func
+and BIST every row of the budget table held, the least at SS by +25.1 ps
+(SE ``lout_data[12]``), but 5 shift rows still missed at SS::
+
+    u_tile_nw config out shift: hold slow top side -0.0603 ns, margin -0.0003 ns at tile_idle
+    u_tile_ne config out shift: hold slow top side -0.0659 ns, margin -0.0059 ns at cfg_rdata[14]
+    u_tile_sw config out shift: hold slow top side -0.0629 ns, margin -0.0029 ns at cfg_rdata[20]
+    u_tile_se config out shift: hold slow top side -0.0703 ns, margin -0.0103 ns at cfg_rdata[20]
+    u_tile_sw bist out shift: hold slow top side -0.0578 ns, margin -0.0078 ns at bist_fail
+
+The shift constraints held their own copy of the fast budgets. The budgets
+are now in one file, sourced by the mission and the shift constraints
+(commit a552ac4). The fast values are unchanged in every mode, so the
+flow's constraints did not change.
+
+Run 25: the release bars on commit a552ac4
+------------------------------------------
+
+``make signoff SIGNOFF_RUN_ARGS=--release TILE_BUDGETS_RUN="run 25"`` in a
+fresh clone of commit a552ac4 with an empty build folder took 2 h 24 min and
+rebuilt run 23's layouts bit for bit again::
+
+    SIGNOFF PASS npu_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS exedra_npu: 31 passed; not applicable: frozen, antenna, rebuilt
+    passed tile-budgets 4374 s
+    signoff: 33 of 33 steps passed
+
+Every sign-off, drop, power, flat timing and idle figure is run 23's. The
+tile's output hold at SS in its own sign-off is +116.2 ps (``scan_out[7]``)
+in every mode, shift included. The hand-off package was rebuilt from these
+layouts, and its SoC-side check gives run 23's figures.
+
+=================================  =====================  =====================
+budget table, hold at SS           run 23                 run 25
+=================================  =====================  =====================
+rows held (setup, hold SS and FF)  105 of 120             120 of 120
+link outputs, least margin         +5.1 ps                +25.1 ps (SE)
+configuration outputs              -10.3 ps               +29.7 ps (SE)
+BIST outputs                       -7.8 ps                +32.2 ps (SW)
+least hold margin at FF            +23.0 ps (SW BIST)     +23.0 ps (SW BIST)
+least setup margin                 +17.2 ps (NE scan)     +17.2 ps (NE scan)
+=================================  =====================  =====================
+
+A CI run of commit a552ac4 went beside run 25 for its first half and ended
+in 1,821 s with 28 of 29 steps passed. Its ``lock-top`` step failed on
+tracebacks that an earlier CI attempt, stopped by hand in the same folder,
+had left in its output folder, and passed when run again alone. The hold
+breakdown was not run on these layouts.
+
 Open
 ----
 
-- 15 of 120 budget rows miss hold at the slow corner by 0.3 to 10.3 ps,
-  the config outputs of every tile (budget 60 ps) and the SW tile's BIST
-  outputs (50 ps), in every mode. The flat paths meet hold (+34.9 ps at the
-  slow corner). Either the tile's output hold budgets are sized at the slow
-  corner, which changes the tile's constraints and layout, or the top adds
-  delay ahead of the spine's capture registers of those outputs. Neither
-  was tried.
 - Flat setup across both levels is +0.9 ps, inside the SE tile.
-- No run with the release bars was made on commit ac10e0e.
-- The tile's picture in the README is run 14's.
+- The top has 509 hold buffers (730 in run 18), and the hold breakdown was
+  last run on run 18's layout.

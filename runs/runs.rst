@@ -47,6 +47,10 @@ record               level  stage reached     WNS (ps)  TNS (ns)  hold   overflo
 16_drop_window       tile   route (flow)      -10.3     -0.044    +13.6  -          218  -
 16_drop_window       top    route (flow)      +30.8     0         +10.5  none       0    -
 16_drop_window       tile   route (flow)      +1.6      0         +14.8  -          0    -
-16_drop_window       tile   sign-off          +7.0      0         +13.9  -          0    15,792 um2
-16_drop_window       top    sign-off          +38.4     0         +9.5   -          0    1,854 um2
+16_drop_window       tile   sign-off, run 23  +7.0      0         +13.9  -          0    15,792 um2
+16_drop_window       top    sign-off, run 23  +38.4     0         +9.5   -          0    1,854 um2
+16_drop_window       tile   sign-off, run 24  +7.0      0         +13.9  -          0    15,792 um2
+16_drop_window       top    sign-off, run 24  +38.4     0         +9.5   -          0    1,854 um2
+16_drop_window       tile   sign-off, run 25  +7.0      0         +13.9  -          0    15,792 um2
+16_drop_window       top    sign-off, run 25  +38.4     0         +9.5   -          0    1,854 um2
 ===================  =====  ================  ========  ========  =====  =========  ===  ============

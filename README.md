@@ -10,35 +10,35 @@ reset and clock roots. Release 1.2 (commit 0c9d14d) shrank the top level's
 die to 464.400 x 438.480 um. Since then the static drop is judged at the
 power of the workload's sustained traffic, and both grids were strengthened
 to meet it; flat timing and the per-tile budget table time hold at the slow
-corner as well as the fast one. Run 23 built both levels from an empty build
-folder in a fresh clone of commit ac10e0e, and both whole sign-off runs with
-`--record` ended SIGNOFF PASS, the project's own faults included, with the
-records renewed. No run with the release bars has been made on it yet.
+corner as well as the fast one, and the tile's output hold budgets are set at
+each corner. Run 25 built both levels from an empty build folder in a fresh
+clone of commit a552ac4, and both whole sign-off runs ended SIGNOFF PASS with
+the release bars, the project's own faults and run 23's records included.
 doc/release.rst is the release note.
 
 ![The routed tile](doc/images/tile.png)
 
 ![The routed top level](doc/images/top.png)
 
-The routed tile (written by `make doc/images/tile.png`, from run 14; run 23's
-tile differs only by 51 short supply straps and its routing) and the routed
-top level of run 23, with the tiles drawn as their abstracts (written by
-`make top-route` as its route picture).
+The routed tile (written by `make doc/images/tile.png`) and the routed top
+level, with the tiles drawn as their abstracts (written by `make top-route` as
+its route picture), both from run 25.
 
 ## Targets
 
-Every figure is from run 23 (run record of runs 19 to 23): `make signoff
-SIGNOFF_RUN_ARGS=--record` in a fresh clone of commit ac10e0e with an empty
+Every figure is from run 25 (run record of runs 19 to 25): `make signoff
+SIGNOFF_RUN_ARGS=--release` in a fresh clone of commit a552ac4 with an empty
 build folder, and in parentheses from run 18, the release run of release 1.2.
-runs/signoff.csv keeps the recorded figures.
+Run 25's layouts are those of run 23, bit for bit, whose figures
+runs/signoff.csv keeps as the record.
 
-| target | limit | measured in run 23 (release 1.2, run 18) | source |
+| target | limit | measured in run 25 (release 1.2, run 18) | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (30 checks), both with --record and the project's faults; no run with the release bars yet (both PASS with them) | whole runs |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (30 checks), top PASS (31 checks), both with the release bars, the project's faults and the record (same) | whole runs |
 | core clock, tile, all modes and corners | 678 ps (1.475 GHz), hold 8 ps | setup +7.0 ps, hold +13.9 ps (+8.0, +13.2) | tile sign-off |
 | core clock, top, all modes and corners | 678 ps, hold 8 ps | setup +38.4 ps, hold +9.5 ps (+42.0, +9.8) | top sign-off |
 | flat timing across both levels | every mode, SS and FF | setup +0.9 ps, hold +34.9 ps at SS and +11.7 ps at FF, shift setup +3.65 ns (+2.4, hold at FF alone +10.7, +3.70) | make flat-timing |
-| per-tile budgets | at least 300 ps outside each tile port at speed and 4 ns in shift, per port (implementation note, Tile port budgets) | missed: 105 of 120 timed rows held; 15 miss hold at SS by 0.3 to 10.3 ps (config outputs of every tile, SW BIST outputs); least setup margin +17.2 ps (NE scan outputs), least hold margin at FF +23.0 ps (SW BIST) (all 120 held with hold at FF alone, +27.8 and +24.8 ps) | make tile-budgets |
+| per-tile budgets | at least 300 ps outside each tile port at speed and 4 ns in shift, per port (implementation note, Tile port budgets) | all 120 timed rows held at setup and at hold at SS and FF; least setup margin +17.2 ps (NE scan outputs), least hold margin +25.1 ps at SS (SE link outputs) and +23.0 ps at FF (SW BIST outputs) (all 120 held with hold at FF alone, +27.8 and +24.8 ps) | make tile-budgets |
 | input deltas retired per tile | at most 9.0 cycles | 9.00 (same) | bench run workload |
 | tile output to another tile's input | at most 6 cycles | 5 (same) | bench run latency |
 | BIST of all 116 macros | at most 4,000 cycles | 2,567, each result read over AHB-Lite; every macro fails at its map bit with a planted fault (same) | bench run bist, make bist-faults |
@@ -62,9 +62,9 @@ runs/signoff.csv keeps the recorded figures.
     make tile-final  # the tile from RTL to GDS
     make top-route   # the top level to a routed layout
     make signoff-tile signoff-top   # whole sign-off runs
-    make signoff     # both levels to GDS, both whole runs with --record and the own scripts (about two hours, outside CI)
-    make signoff SIGNOFF_RUN_ARGS=--release   # the same with the release bars, as run 18 made it
-    make handoff HANDOFF_RUN=23   # the hand-off package in build/handoff, with its manifest
+    make signoff     # both levels to GDS, both whole runs with --record and the own scripts (about three hours, outside CI)
+    make signoff SIGNOFF_RUN_ARGS=--release   # the same with the release bars, as run 25 made it
+    make handoff HANDOFF_RUN=24   # the hand-off package in build/handoff, with its manifest
     make tile-budgets             # the per-tile budget table, handoff/tile_budgets.csv (tile-budgets-bad, flat-timing-bad must fail)
     make bist-faults              # memory BIST with faults planted in every macro
     make scan-capture-tile scan-capture-top   # a scan capture cycle on each final netlist
@@ -99,44 +99,42 @@ tools used besides are Verilator, OpenROAD, OpenSTA, KLayout and rumur.
 
 ## Closed and open
 
-Every figure of this README comes from run 23, `make signoff
-SIGNOFF_RUN_ARGS=--record` in a fresh clone of commit ac10e0e with an empty
+Every figure of this README comes from run 25, `make signoff
+SIGNOFF_RUN_ARGS=--release` in a fresh clone of commit a552ac4 with an empty
 build folder, with release 1.2's figure (run 18) in parentheses. The commits
-after ac10e0e hold its records, hand-off files and documents.
+after a552ac4 hold its budget table, hand-off files and documents.
 
 Closed: the specification, interface note and review table (every finding
 with its state); the RTL at full size, passing the twelve bench runs; the two
 protocol models; coverage and mutants; both levels from an empty build folder
-to GDS and SIGNOFF PASS at both levels (with the release bars in run 18,
-with --record in run 23), with sign-off's faults check passing on five faults
-of the project's own; the static drop of both levels in the workload's
-traffic; flat timing across both levels, hold at both corners;
-memory BIST seen to fail at the right bit for every macro and every fault
+to GDS and SIGNOFF PASS at both levels with the release bars (run 18 at
+release 1.2, run 25 on the records of run 23), with sign-off's faults check
+passing on five faults of the project's own; the static drop of both levels
+in the workload's traffic; flat timing across both levels and the per-tile
+budget table, hold at both corners, with the tile's output hold budgets set
+at each corner; memory BIST seen to fail at the right bit for every macro and every fault
 class that March C- detects, read over AHB-Lite; the scan chain list and
 order, the shift simulation of every chain and a capture cycle on both final
 netlists; four-state reset checks of the top RTL and of both final netlists;
 the bench runs from random and unknown starts by make; the test-logic check
 at the macros; the SLVT, utilization, drop sum and whole-block idle power
-figures; the hand-off package by make from run 23's layouts, with its
+figures; the hand-off package by make from run 25's layouts, with its
 manifest and the SoC-side check of the top's timing model; the top's die
 7.8% smaller than release 1.1's, its outline derived from measured demand,
 with every release 1.1 target holding and no scan, event or clock port
 further from the column.
 
-Open (doc/release.rst gives each with its reason): 15 of the budget table's
-120 rows miss hold at the slow corner by up to 10.3 ps (config outputs of
-every tile, the SW tile's BIST outputs), whose hold budgets were sized at
-the fast corner, while the flat paths meet; no run with the release bars has
-been made since release 1.2; the power, drop and SRAM
-delay figures are estimates on the kit's SRAM stand-ins; the sign-off
-command samples DRC windows, traces LVS without device extraction and
-compares equivalence with scan off, as the release note lists; five top
-mutants survive, argued in the verification note to change no port, one of them now backed by a run that
-puts a core reset inside a CHAN write; the fault models leave out the test
-muxes and flags of the BIST path; the scan capture runs without delays; flat
-timing, the budget table and the hold breakdown run in open tools, each for
-a recorded failure of the team's tools (tools/README.rst); the top had 730
-hold buffers in run 18 against 593 in release 1.1, and four changes at their
-cause kept no gain; the tiles' clocks ended 20 to 21 ps late against the
-spine's mean after routing in run 18; CI passed in 1,781 s on commit
-c0f46d0, within its 30-minute aim by 19 s.
+Open (doc/release.rst gives each with its reason): the power, drop and SRAM
+delay figures are estimates on the kit's SRAM stand-ins; the sign-off command
+samples DRC windows, traces LVS without device extraction and compares
+equivalence with scan off, as the release note lists; five top mutants
+survive, argued in the verification note to change no port, one of them now
+backed by a run that puts a core reset inside a CHAN write; the fault models
+leave out the test muxes and flags of the BIST path; the scan capture runs
+without delays; flat timing, the budget table and the hold breakdown run in
+open tools, each for a recorded failure of the team's tools
+(tools/README.rst); the top has 509 hold buffers (730 in run 18, 593 in
+release 1.1), and the hold breakdown was last run on run 18's layout; the
+tiles' clocks end 15.7 to 16.6 ps late against the spine's mean after routing
+(20 to 21 ps in run 18); CI passed in 1,916 s on commit 969099a, over its
+30-minute aim by 116 s.
